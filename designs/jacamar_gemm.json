@@ -30,7 +30,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=sparse", "+test=directed", "+test=backpressure", "+test=axil",
+                 "+test=resets", "+test=backpressure +seed=2", "+test=resets +seed=2", "+test=resets +seed=3"]
   },
   "spec": "doc/spec.rst",
   "model": "model/jg_model.py",
