@@ -31,11 +31,12 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=sparse", "+test=directed", "+test=backpressure", "+test=axil",
-                 "+test=resets", "+test=backpressure +seed=2", "+test=resets +seed=2", "+test=resets +seed=3"]
+                 "+test=resets", "+test=backpressure +seed=2", "+test=resets +seed=2", "+test=resets +seed=3",
+                 "+test=counters"]
   },
   "spec": "doc/spec.rst",
   "model": "model/jg_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256"],
+  "macros": ["fakeram7_256x256", "fakeram7_64x256", "jg_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/jacamar_gemm_func.sdc"]},
   "goal": {"figure": "dense_mac_efficiency", "claimed": null},

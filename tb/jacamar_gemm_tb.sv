@@ -2277,6 +2277,57 @@ module jacamar_gemm_tb;
     wait_idle("end of the reset checks");
   endtask
 
+  // RUN: COUNTERS
+  // Dense passes back to back, with no reset, until WINDOW_COUNT has carried
+  // into bit 13.
+
+  task automatic stream_passes(input int first, input int count);
+    pass_record passes [];
+    int unsigned windows_done;
+    logic [31:0] done;
+    logic [31:0] windows;
+    passes = new[count];
+    windows_done = window_model;
+    for (int number = 0; number < count; number++) begin
+      passes[number] = suite_pass((first + number) % suite_passes);
+      queue_pass(passes[number]);
+
+      // Read while the next pass computes; its last window cannot issue
+      // until long after these reads, so PASS_COUNT holds still.
+      if (number >= 2) begin
+        wait_results_of(passes[number - 2]);
+        windows_done += passes[number - 2].windows;
+        wait_cycles(16);
+        read_register(REG_PASS_COUNT, done);
+        read_register(REG_WINDOW_COUNT, windows);
+        if (done !== pass_model) begin
+          fail($sformatf("stream pass %0d: PASS_COUNT %0d, expected %0d", first + number - 2, done, pass_model));
+        end
+        if ($isunknown(windows) || windows < windows_done
+            || windows > windows_done + passes[number - 1].windows) begin
+          fail($sformatf("stream pass %0d: WINDOW_COUNT %0d, expected %0d to %0d", first + number - 2, windows,
+                         windows_done, windows_done + passes[number - 1].windows));
+        end
+      end
+    end
+    wait_idle($sformatf("after stream pass %0d", first + count - 1));
+    check_counters($sformatf("after stream pass %0d", first + count - 1));
+    $display("passes %0d to %0d in %0d cycles: PASS_COUNT %0d, WINDOW_COUNT %0d", first, first + count - 1,
+             passes[count - 1].last_result_edge - passes[0].start_edge, pass_model, window_model);
+  endtask
+
+  task automatic run_counters();
+    cycle_limit = 20000;
+    load_suite("workload");
+    load_suite_rows(0);
+    check_counters("before the stream");
+    stream_passes(0, 16);
+    stream_passes(16, 17);
+    if (window_model < 32'h2000) begin
+      fail($sformatf("bench: the stream issued only %0d windows, short of WINDOW_COUNT bit 13", window_model));
+    end
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -2296,7 +2347,8 @@ module jacamar_gemm_tb;
 
     start_run();
     if (test_name != "workload" && test_name != "sparse" && test_name != "directed"
-        && test_name != "backpressure" && test_name != "axil" && test_name != "resets") begin
+        && test_name != "backpressure" && test_name != "axil" && test_name != "resets"
+        && test_name != "counters") begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -2358,6 +2410,14 @@ module jacamar_gemm_tb;
     wait (run_open);
     if (test_name == "resets") begin
       run_resets();
+      end_run();
+    end
+  end
+
+  initial begin : counters_run
+    wait (run_open);
+    if (test_name == "counters") begin
+      run_counters();
       end_run();
     end
   end
