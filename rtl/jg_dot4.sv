@@ -23,35 +23,6 @@ module jg_dot4 import jg_pkg::*; (
   // added back modulo 2^18 as a constant row.
   localparam row_t ROW_OFFSET = row_t'(-87040);
 
-  // PREFIX ADDER
-  // Kogge-Stone carries for both carry-propagate adds of the lane. Written out,
-  // because the mapper otherwise turns the adds into long carry chains.
-  function automatic logic [ACC_BITS-1:0] add_prefix(logic [ACC_BITS-1:0] first_operand, logic [ACC_BITS-1:0] second_operand);
-    logic [ACC_BITS-1:0] half_sum;
-    logic [ACC_BITS-1:0] generate_bits;
-    logic [ACC_BITS-1:0] propagate_bits;
-    logic [ACC_BITS-1:0] generate_next;
-    logic [ACC_BITS-1:0] propagate_next;
-
-    half_sum = first_operand ^ second_operand;
-    generate_bits = first_operand & second_operand;
-    propagate_bits = half_sum;
-    for (int span = 1; span < ACC_BITS; span = span * 2) begin
-      for (int i = 0; i < ACC_BITS; i++) begin
-        if (i >= span) begin
-          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-          propagate_next[i] = propagate_bits[i] & propagate_bits[i-span];
-        end else begin
-          generate_next[i] = generate_bits[i];
-          propagate_next[i] = propagate_bits[i];
-        end
-      end
-      generate_bits = generate_next;
-      propagate_bits = propagate_next;
-    end
-    return half_sum ^ (generate_bits << 1);
-  endfunction
-
   // 3:2 COMPRESSOR
   function automatic pair_t compress(row_t row_a, row_t row_b, row_t row_c);
     pair_t result;
@@ -166,17 +137,17 @@ module jg_dot4 import jg_pkg::*; (
   logic [DOT_BITS-1:0] dot;
 
   always_ff @(posedge sum_clk) begin
-    dot <= DOT_BITS'(add_prefix(ACC_BITS'(merge.sum), ACC_BITS'(merge.carry)));
+    dot <= merge.sum + merge.carry;
   end
 
   // ACCUMULATOR
   // The first-window select follows the adder, so its wide fanout runs
-  // beside the carries instead of in front of them.
+  // beside the carry chain instead of in front of it.
   logic [ACC_BITS-1:0] dot_extended;
   logic [ACC_BITS-1:0] accumulator;
 
   assign dot_extended = ACC_BITS'(signed'(dot));
-  assign accumulator_next = first ? dot_extended : add_prefix(accumulator, dot_extended);
+  assign accumulator_next = first ? dot_extended : accumulator + dot_extended;
 
   always_ff @(posedge accumulator_clk) begin
     accumulator <= accumulator_next;
