@@ -37,8 +37,11 @@ peak MACs per cycle            64 C                   256
 Sizing at the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We set C to the value whose tile cell count is nearest 24,000. The counts
-and the choice are recorded in the runs table.
+We set C to the value whose tile cell count is nearest 24,000. The first
+synthesis of the tile gave 15,710 cells at C = 4 (1,450 flops) and 11,579
+at C = 3, so C stays 4. Both counts are below the plan's estimate, because
+the Booth rows are reduced to four carry-save rows and no reduction logic is
+duplicated. The runs table records both syntheses.
 
 Data formats
 ------------
@@ -365,6 +368,10 @@ macros and the core is the L. Our own script measures it, because the
 sign-off figures use the bounding box. The outlines below follow from the
 first synthesis and are fixed at RTL freeze.
 
+The first placement gave a tile core of 61.0 x 61.0 um and an L in a
+bounding box of 363.4 x 363.4 um, both from the synthesized netlists. These
+are not frozen yet.
+
 Tile
 ~~~~
 
@@ -424,6 +431,13 @@ uncertainty, and hold at SS and FF with 8 ps. The SRAMs have only a typical
 view and take a 10% derate. The shift mode times ``clk`` at 10 ns with
 ``scan_en`` and ``test_mode`` held at 1, and ``cfg_clk`` as the gate output
 divided by one.
+
+The flow's own SDC, which leaves ``scan_en`` free so that shift paths get
+hold repair, gives paths from ``scan_en`` ten cycles for setup and keeps
+hold at the launching edge. ``scan_en`` is 0 in operation and changes only
+between shifts under the 10 ns shift clock, and the sign-off shift mode
+times it at exactly that period. The sign-off modes hold ``scan_en`` by case
+analysis and carry no such exception.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~

@@ -157,11 +157,17 @@ module jg_result_collect
     end
   end
 
+  // The count lags the last beat by a cycle, because r_ready arrives late
+  // in the cycle and must not start the counter's carry chain.
+  logic pass_done_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !cfg_rst_n) begin
+      pass_done_q <= 1'b0;
       pass_count <= '0;
     end else begin
-      pass_count <= pass_count + 32'(pass_done);
+      pass_done_q <= pass_done;
+      pass_count <= pass_count + 32'(pass_done_q);
     end
   end
 

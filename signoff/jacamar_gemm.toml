@@ -2,7 +2,7 @@ include = "signoff/jacamar_gemm.limits.toml"
 design = "designs/jacamar_gemm.json"
 
 [files]
-synth = "build/jacamar_gemm/synth.v"
+synth = "build/jacamar_gemm/1_synth.v"
 odb = "build/jacamar_gemm/final.odb"
 gds = "build/jacamar_gemm/final.gds"
 
@@ -14,6 +14,47 @@ model = ["tb/macros/fakeram7_256x256.sv"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+[[macro]]
+name = "jg_tile"
+lef = "build/jg_tile/views/jg_tile.lef"
+gds = "build/jg_tile/final.gds"
+lib = { slow = "build/jg_tile/views/jg_tile_ss.lib", typical = "build/jg_tile/views/jg_tile_tt.lib", fast = "build/jg_tile/views/jg_tile_ff.lib" }
+
+# PORT BUDGETS
+# The ports that the specification's limits leave out. In func the scan ports
+# keep the budgets of the load and result ports beside them; the resets are
+# bounded by set_max_delay. In shift the tester drives and samples every port
+# at 45% and 50% of the 10 ns period.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/jacamar_gemm_func.sdc"]

@@ -1,0 +1,56 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+.DEFAULT_GOAL := all
+
+# TOOLS
+BUILD := build
+NUM_CORES := 4
+PYTHON := python3
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_SCRIPTS := flow/scripts
+STAMP := $(PYTHON) $(FLOW_SCRIPTS)/stamp.py
+RUN_STAGE := $(PYTHON) $(FLOW_SCRIPTS)/run_stage.py
+
+export FLOW_HOME PLATFORM_DIR FLOW_SCRIPTS NUM_CORES
+# Yosys's abc hangs with a long TMPDIR or a dumb terminal.
+export TMPDIR := /tmp
+export TERM := xterm
+
+# Cells no stage may use. The platform's list plus DFFHQx4, which has no scan
+# twin; ORFS takes it on make's command line, since the platform overwrites it.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export DONT_USE_CELLS
+
+# CONTENT STAMPS
+# $(call stamp-rule,STAMP,FILES,SETTINGS) hashes the files and the named
+# variables. The stamp is rewritten only when its text changes, so a stage
+# reruns on content alone; a stamp among FILES chains the stage before.
+define stamp-rule
+$(1): $(2) FORCE
+	@$$(STAMP) $$@ --files $(2) --settings $$(foreach name,$(3),'$$(name)=$$($$(name))')
+endef
+
+# $(call run-openroad,LOG,SCRIPT) runs one stage script in its own session.
+run-openroad = $(RUN_STAGE) --log $(1) -- $(OPENROAD) $(2)
+
+# $(call picture,DATABASE,PNG,STRAP_LAYER,MODULE) draws a placed database,
+# with one colour for the cells of each instance whose path ends in MODULE.
+picture = INPUT=$(1) OUTPUT=$(2:.png=.shapes) STRAP_LAYER=$(3) \
+  $(call run-openroad,$(patsubst %/reports/,%/logs/,$(dir $(2)))picture_$(notdir $(2:.png=.log)),$(FLOW_SCRIPTS)/picture.tcl) \
+  >/dev/null && $(PYTHON) $(FLOW_SCRIPTS)/picture.py $(2:.png=.shapes) $(2) --module $(4)
+
+# $(call orfs,CONFIG,WORK_HOME,TARGETS) runs ORFS, which serves synthesis only.
+orfs = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(3)
+
+.PHONY: all ci clean FORCE
+FORCE:
+
+# Each level's targets; its config.mk is ORFS's and stays out of this make.
+include $(filter-out %/config.mk,$(sort $(wildcard flow/*/*.mk)))

@@ -1,0 +1,20 @@
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+
+# DRIVERS
+# The views carry no input drivers: write_timing_model folds each driver into
+# the arcs, and the top times the real ones in its own netlist.
+proc set_driving_cell {args} {}
+
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+load_design
+estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# VIEW
+if {[file extension $::env(OUTPUT)] eq ".lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+} else {
+  write_timing_model -library_name [file rootname [file tail $::env(OUTPUT)]] $::env(OUTPUT)
+}

@@ -1,0 +1,41 @@
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/utilization.tcl
+load_design
+set reports $::env(REPORTS)
+
+# GLOBAL PLACEMENT
+# Synthesis buffers go first; repair buffers the placed netlist afresh. The
+# placer's own sizing, the buffers and the first repair stay in RVT; only
+# setup repair may reach for LVT and SLVT, where a path needs them.
+set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+remove_buffers
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+stitch_scan_chains scan_in scan_out $::env(CHAIN_COLUMN) $reports/scan_chains.txt
+
+# TIE CELLS AND PORT BUFFERS
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+# The stitch edits the netlist in odb, and buffer_ports stops on stale
+# parasitics (EST-0104) until they are estimated again.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+global_connect
+
+# REPAIR
+repair_design
+unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -repair_tns 100
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $::env(OUTPUT)
+source [file dirname [info script]]/place_report.tcl

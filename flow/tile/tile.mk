@@ -1,0 +1,130 @@
+TILE := $(BUILD)/jg_tile
+TILE_ORFS := $(TILE)/orfs
+TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/jg_tile/base
+TILE_ORFS_REPORTS := $(TILE_ORFS)/reports/asap7/jg_tile/base
+TILE_RTL := rtl/jg_pkg.sv rtl/jg_clock_gate.sv rtl/jg_dot4.sv rtl/jg_tile.sv
+TILE_SDC := constraints/jg_tile_flow.sdc
+TILE_COMMON := $(FLOW_SCRIPTS)/libraries.tcl $(FLOW_SCRIPTS)/utilization.tcl $(TILE_SDC)
+
+# Latest database and its clock tree
+TILE_LATEST := $(TILE)/5_place.odb
+TILE_LATEST_STAMP := $(TILE)/stamps/place.hash
+TILE_CLOCK_TREE := 0
+
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-abstract
+.PHONY: tile-report tile-early tile-clean ci-tile
+all: tile tile-abstract
+ci: ci-tile
+clean: tile-clean
+tile: tile-place
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-pdn: $(TILE)/3_pdn.odb
+tile-scan: $(TILE)/4_scan.odb
+tile-place: $(TILE)/5_place.odb
+
+# $(call tile-openroad,STAGE,SCRIPT,INPUT,OUTPUT,CORNERS[,SDC]) runs one Tcl stage of the tile.
+tile-openroad = DESIGN=jg_tile SDC=$(strip $(or $(6),$(TILE_SDC))) CLOCK_LAYERS='$(TILE_CLOCK_LAYERS)' \
+  REPORTS=$(TILE)/reports CORNERS='$(strip $(5))' INPUT=$(strip $(3)) OUTPUT=$(strip $(4)) \
+  $(call run-openroad,$(TILE)/logs/$(strip $(1)).log,$(strip $(2)))
+
+TILE_CLOCK_LAYERS := M4 M5
+
+# SYNTHESIS
+$(eval $(call stamp-rule,$(TILE)/stamps/synth.hash,$(TILE_RTL) flow/tile/config.mk $(TILE_SDC) \
+  $(FLOW_SCRIPTS)/netlist_report.py,DONT_USE_CELLS))
+
+$(TILE)/1_synth.v: $(TILE)/stamps/synth.hash
+	mkdir -p $(TILE)/reports
+	$(call orfs,flow/tile/config.mk,$(TILE_ORFS),clean_synth) >/dev/null
+	$(RUN_STAGE) --log $(TILE)/logs/1_synth.log -- $(call orfs,flow/tile/config.mk,$(TILE_ORFS),synth)
+	cp $(TILE_ORFS_REPORTS)/synth_stat.txt $(TILE)/reports/synth_stat.txt
+	$(PYTHON) $(FLOW_SCRIPTS)/netlist_report.py $(TILE_ORFS_RESULTS)/1_2_yosys.v jg_tile \
+	  > $(TILE)/reports/synth_cells.txt
+	cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $@
+
+# FLOORPLAN
+TILE_UTILIZATION := 0.58
+TILE_CORE_MARGIN := 1.08
+TILE_PIN_LAYER := M5
+$(eval $(call stamp-rule,$(TILE)/stamps/floorplan.hash,$(TILE)/stamps/synth.hash flow/tile/floorplan.tcl \
+  $(FLOW_SCRIPTS)/scan_replace.tcl $(TILE_COMMON),TILE_UTILIZATION TILE_CORE_MARGIN TILE_PIN_LAYER))
+
+$(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan.hash | $(TILE)/1_synth.v
+	UTILIZATION=$(TILE_UTILIZATION) CORE_MARGIN=$(TILE_CORE_MARGIN) PIN_LAYER=$(TILE_PIN_LAYER) \
+	  $(call tile-openroad,2_floorplan,flow/tile/floorplan.tcl,$(TILE)/1_synth.v,$@,ss)
+
+# POWER GRID
+TILE_STRAP_WIDTH := 0.12
+TILE_STRAP_SPACING := 0.072
+TILE_STRAP_PITCH := 2.976
+$(eval $(call stamp-rule,$(TILE)/stamps/pdn.hash,$(TILE)/stamps/floorplan.hash flow/tile/pdn.tcl \
+  $(TILE_COMMON),TILE_STRAP_WIDTH TILE_STRAP_SPACING TILE_STRAP_PITCH))
+
+$(TILE)/3_pdn.odb: $(TILE)/stamps/pdn.hash | $(TILE)/2_floorplan.odb
+	STRAP_WIDTH=$(TILE_STRAP_WIDTH) STRAP_SPACING=$(TILE_STRAP_SPACING) STRAP_PITCH=$(TILE_STRAP_PITCH) \
+	  $(call tile-openroad,3_pdn,flow/tile/pdn.tcl,$(TILE)/2_floorplan.odb,$@,ss)
+
+# SCAN
+$(eval $(call stamp-rule,$(TILE)/stamps/scan.hash,$(TILE)/stamps/pdn.hash flow/tile/scan.tcl \
+  $(FLOW_SCRIPTS)/scan_replace.tcl $(TILE_COMMON),))
+
+$(TILE)/4_scan.odb: $(TILE)/stamps/scan.hash | $(TILE)/3_pdn.odb
+	$(call tile-openroad,4_scan,flow/tile/scan.tcl,$(TILE)/3_pdn.odb,$@,ss)
+
+# PLACEMENT
+TILE_PLACE_DENSITY := 0.68
+TILE_CHAIN_COLUMN := 3.0
+TILE_PLACE_CORNERS := ss ff
+TILE_PLACE_SCRIPTS := flow/tile/place.tcl flow/tile/place_report.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+  $(FLOW_SCRIPTS)/picture.tcl $(FLOW_SCRIPTS)/picture.py
+$(eval $(call stamp-rule,$(TILE)/stamps/place.hash,$(TILE)/stamps/scan.hash $(TILE_PLACE_SCRIPTS) \
+  $(TILE_COMMON),TILE_PLACE_DENSITY TILE_CHAIN_COLUMN TILE_PLACE_CORNERS))
+
+$(TILE)/5_place.odb: $(TILE)/stamps/place.hash | $(TILE)/4_scan.odb
+	PLACE_DENSITY=$(TILE_PLACE_DENSITY) CHAIN_COLUMN=$(TILE_CHAIN_COLUMN) \
+	  $(call tile-openroad,5_place,flow/tile/place.tcl,$(TILE)/4_scan.odb,$@,$(TILE_PLACE_CORNERS))
+	$(call picture,$@,$(TILE)/reports/place.png,M5,u_dot/)
+
+# ABSTRACT
+# One LEF, and one Liberty a corner, each corner in a session of its own:
+# with several loaded, every view takes the slow clock-to-output. The flow's
+# constraints leave scan_en free, so the views keep the scan arcs.
+TILE_VIEW_CORNERS := ss tt ff
+TILE_VIEWS := $(TILE)/views/jg_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/views/jg_tile_$(corner).lib)
+tile-abstract: $(TILE_VIEWS)
+
+$(eval $(call stamp-rule,$(TILE)/stamps/abstract.hash,$(TILE_LATEST_STAMP) flow/tile/abstract.tcl \
+  $(TILE_COMMON),TILE_LATEST TILE_CLOCK_TREE))
+
+$(TILE)/views/jg_tile.lef: $(TILE)/stamps/abstract.hash | $(TILE_LATEST)
+	mkdir -p $(TILE)/views
+	CLOCK_TREE_BUILT=$(TILE_CLOCK_TREE) $(call tile-openroad,abstract_lef,flow/tile/abstract.tcl,$(TILE_LATEST),$@,ss)
+
+$(TILE)/views/jg_tile_%.lib: $(TILE)/stamps/abstract.hash | $(TILE_LATEST)
+	mkdir -p $(TILE)/views
+	CLOCK_TREE_BUILT=$(TILE_CLOCK_TREE) $(call tile-openroad,abstract_$*,flow/tile/abstract.tcl,$(TILE_LATEST),$@,$*)
+
+# REPORTS
+tile-report: $(TILE_LATEST)
+	$(call tile-openroad,report,flow/tile/place_report.tcl,$(TILE_LATEST),,$(TILE_PLACE_CORNERS))
+	$(call picture,$(TILE_LATEST),$(TILE)/reports/latest.png,M5,u_dot/)
+
+tile-early: $(TILE)/5_place.odb
+	signoff run signoff/jg_tile.toml --early $(TILE)/5_place.odb --out $(TILE)/early
+
+# CONTINUOUS INTEGRATION
+# Through global placement and the stitch; fails on unconstrained endpoints,
+# names that match nothing, illegal macros and unconnected supplies.
+TILE_CI := $(TILE)/ci/global_place.odb
+ci-tile: $(TILE)/4_scan.odb
+	mkdir -p $(TILE)/ci
+	PLACE_DENSITY=$(TILE_PLACE_DENSITY) CHAIN_COLUMN=$(TILE_CHAIN_COLUMN) \
+	  $(call tile-openroad,ci_place,flow/tile/ci_check.tcl,$<,$(TILE_CI),ss)
+	CHECK_SETUP=1 $(call tile-openroad,ci_func,$(FLOW_SCRIPTS)/check_mode.tcl,$(TILE_CI),\
+	$(TILE)/reports/ci_check_setup_func.txt,ss,constraints/jg_tile_func.sdc)
+	CHECK_SETUP=0 $(call tile-openroad,ci_shift,$(FLOW_SCRIPTS)/check_mode.tcl,$(TILE_CI),,ss,\
+	constraints/jg_tile_shift.sdc)
+
+tile-clean:
+	rm -rf $(TILE)

@@ -1,0 +1,34 @@
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/utilization.tcl
+source [file dirname [info script]]/macros.tcl
+source [file dirname [info script]]/utilization.tcl
+load_design
+
+# GLOBAL PLACEMENT
+# The placer's sizing, the port buffers and the first repair stay in RVT;
+# only setup repair may reach for LVT and SLVT where a path needs them.
+set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# TIE CELLS AND PORT BUFFERS
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+global_connect
+
+# REPAIR
+repair_design
+unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -repair_tns 100
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $::env(OUTPUT)
+source [file dirname [info script]]/place_report.tcl
