@@ -18,5 +18,5 @@ ci-tile-floorplan: ci-tile
 ci-tile-early: ci-tile
 	signoff run signoff/jg_tile.toml --early $(TILE)/ci/global_place.odb --out $(CI)/tile_early
 
-ci-top-early: $(TOP)/1_synth.v
-	signoff run signoff/jacamar_gemm.toml --early $(TOP)/1_synth.v --out $(CI)/top_early
+ci-top-early: $(BUILD)/jacamar_gemm/1_synth.v
+	signoff run signoff/jacamar_gemm.toml --early $(BUILD)/jacamar_gemm/1_synth.v --out $(CI)/top_early
