@@ -35,8 +35,9 @@ A second reading of the plan and the requirements added the cases C1 to C3.
      - serious
      - 2C lanes, 8C multipliers, 8C weight bits a slot per tile, 32C a
        window.
-     - The tile's first synthesis (multiplier and accumulator count in the
-       runs table), the size check, and the width of ``iss_weight``.
+     - The tile's first synthesis (32 multipliers, 8 accumulators and
+       1,450 flops in the tile sizing run), the size check of the full
+       sign-off, and the width of ``iss_weight``.
    * - R3
      - A register after every SRAM output, as the plan first required,
        pushed the latency to 12 with no room for distribution registers.
@@ -44,8 +45,9 @@ A second reading of the plan and the requirements added the cases C1 to C3.
      - The rule is dropped. The zero detector and the crossbar sit behind
        the SRAM outputs within a budget of 240 ps derated clock-to-output
        plus logic and wire.
-     - SS timing from the SRAM outputs at the top's placement, and the
-       latency at the ports in ``test=directed``.
+     - SS timing from the SRAM outputs at the top's placement (zero
+       detector +3.7 ps, crossbar +409.6 ps), and the latency at the ports
+       in ``test=directed``.
    * - R4
      - A window carried only positions, so the last window of a dense group
        took its activations and bank addresses from the next group, whose
@@ -82,8 +84,10 @@ A second reading of the plan and the requirements added the cases C1 to C3.
      - serious
      - The flow's SDC leaves ``scan_en`` free. Only the sign-off shift mode
        holds it at 1.
-     - ``check_setup -unclocked`` in the flow's placement stage at both
-       levels. Shift hold at FF is judged in the first full sign-off.
+     - ``check_setup`` (unclocked and unconstrained endpoints) in the tile's
+       CI stage with the flow's SDC, and the constrained check of ``signoff
+       run --early`` on both placed levels. Shift hold at FF is judged in
+       the first full sign-off.
    * - R8
      - A core reset during a back-pressured drain cut the result stream
        without framing, and a command written during a core reset was
@@ -98,8 +102,9 @@ A second reading of the plan and the requirements added the cases C1 to C3.
        in RVT at SS.
      - serious
      - The reduction is split over cycles 8 and 9.
-     - SS timing to the cycle-8 and cycle-9 registers at the tile's
-       placement, and the Vt mix after recovery.
+     - SS timing to the cycle-8 (+66.2 ps) and cycle-9 (+174.4 ps)
+       registers at the tile's placement, all in RVT, and the Vt mix after
+       recovery in the first full pass.
    * - R10
      - An IR split of 1.0% tile and 2.0% top left the top too little: the
        bank column reads 2.7% with point feeds at a 50 um bump pitch.

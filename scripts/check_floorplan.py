@@ -8,7 +8,7 @@ import odb
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFH")
-TAP = re.compile(r"^TAPCELL")
+SYNCHRONIZER = re.compile(r".*reset_sync\.")
 
 faults = []
 
@@ -64,8 +64,16 @@ def utilization(block, outline_area, macro_names):
     return 100.0 * area / outline_area
 
 
-def rectangle_area(box):
-    return box.dx() * box.dy()
+def as_rectangle(box):
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def core_area(block):
+    points = list(block.getCoreAreaPolygon().getPoints())
+    twice = 0
+    for here, following in zip(points, points[1:] + points[:1]):
+        twice += here.x() * following.y() - following.x() * here.y()
+    return abs(twice) / 2
 
 
 def notch_box(die):
@@ -108,6 +116,7 @@ def main():
     parser.add_argument("--utilization", type=float, required=True, help="target in percent")
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--halo", type=float, default=2.0, help="keep-out around macros in um")
     arguments = parser.parse_args()
 
     with open(arguments.limits, "rb") as handle:
@@ -122,15 +131,14 @@ def main():
     die = block.getDieArea()
     core = block.getCoreArea()
     macros = {"fakeram7_256x256", "fakeram7_64x256", "jg_tile"}
-    outline = rectangle_area(core)
-    if arguments.level == "top":
-        outline -= rectangle_area(notch_box(core))
+    outline = core_area(block)
     measured = utilization(block, outline, macros)
     check(abs(measured - arguments.utilization) <= arguments.tolerance,
           f"utilization {measured:.2f}% against {arguments.utilization}% +- {arguments.tolerance}")
     flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
-    plain = [inst.getName() for inst in flops if not SCAN_FLOP.match(inst.getMaster().getName())]
-    check(flops and not plain, f"{len(flops)} flops, {len(plain)} without scan")
+    plain = [inst.getName() for inst in flops
+             if not SCAN_FLOP.match(inst.getMaster().getName()) and not SYNCHRONIZER.match(inst.getName())]
+    check(flops and not plain, f"{len(flops)} flops, {len(plain)} without scan besides the reset synchronizers")
 
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments.placed_odb)
@@ -178,19 +186,36 @@ def main():
 
     # MACROS AND KEEP-OUTS
     if arguments.level == "top":
-        notch = notch_box(block.getCoreArea())
-        inside = [inst.getName() for inst in block.getInsts() if inst.isPlaced() and overlaps(inst.getBBox().getBox(), notch)]
+        notch = notch_box(block.getDieArea())
+        inside = [inst.getName() for inst in block.getInsts() if inst.isPlaced() and overlaps(as_rectangle(inst.getBBox()), notch)]
         check(not inside, f"notch holds no cell ({len(inside)} found)")
         pins = [name for name, box in pin_boxes(block) if overlaps(box, notch)]
         check(not pins, "notch holds no pin")
-        covered = any(blockage.getBBox().getBox().contains(notch) for blockage in block.getBlockages())
+        covered = False
+        for blockage in block.getBlockages():
+            box = blockage.getBBox()
+            covered = covered or (box.xMin() <= notch.xMin() and box.yMin() <= notch.yMin()
+                                  and box.xMax() >= notch.xMax() and box.yMax() >= notch.yMax())
         check(covered, "placement blockage over the notch")
+        keep_out = int(arguments.halo * block.getDbUnitsPerMicron())
+        macros_placed = []
         for inst in block.getInsts():
             master = inst.getMaster().getName()
             if master == "jg_tile":
                 check(inst.getOrient() in ("R0", "MX"), f"{inst.getName()} in {inst.getOrient()}")
-            if master.startswith("fakeram7"):
-                check(inst.getHalo() is not None, f"{inst.getName()} has a halo")
+            if inst.getMaster().getType() == "BLOCK":
+                box = inst.getBBox()
+                macros_placed.append((inst.getName(), odb.Rect(box.xMin() - keep_out, box.yMin() - keep_out,
+                                                              box.xMax() + keep_out, box.yMax() + keep_out)))
+        intruders = {}
+        for inst in block.getInsts():
+            if inst.getMaster().getType() == "BLOCK":
+                continue
+            box = as_rectangle(inst.getBBox())
+            for name, zone in macros_placed:
+                if overlaps(box, zone):
+                    intruders[name] = intruders.get(name, 0) + 1
+        check(not intruders, f"no cell within {arguments.halo} um of a macro ({intruders})")
 
     # SCAN CHAINS
     scan_inputs = sorted((term.getName() for term in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", term.getName())),
