@@ -65,8 +65,9 @@ A second reading of the plan and the requirements added the cases C1 to C3.
      - Every clock gate whose registers carry a reset has that reset in its
        enable, at both levels.
      - ``test=resets`` (write every register, apply a minimum-length
-       ``cfg_rst_n``, read the reset values back). The four-state reset
-       check in Icarus follows with the first full pass.
+       ``cfg_rst_n``, read the reset values back) and ``make reset-check``,
+       the four-state Icarus run from an unknown start that fails on any
+       unknown control output after the minimum reset.
    * - R6
      - An internal divider reset by ``cfg_rst_n`` could restart ``cfg_clk``
        on either ``clk`` phase. On the wrong one the AXI4-Lite inputs had

@@ -125,8 +125,15 @@ module jg_result_collect
     end
   end
 
+  // Only the last-beat marks are reset, so r_last is known from reset on
+  // like the other framing outputs; the sums stay qualified by r_valid.
   always_ff @(posedge clk) begin
     beat <= beat_next;
+    if (!rst_n) begin
+      for (int i = 0; i < HOLD; i++) begin
+        beat[i][RESULT_BITS] <= 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -74,3 +74,9 @@ scheme = "synchroniser"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs and pass through two-flop synchronizers on their own clocks"
+
+# OWN CHECKS
+[[fault]]
+patch = "tests/faults/irq_reset_dropped.patch"
+command = "python3 scripts/reset_check.py --out build/reset_check"
+says = "RESET CHECK FAIL"

@@ -1,11 +1,11 @@
 CI := $(BUILD)/ci
 
-.PHONY: ci-function ci-tile-early ci-tile-floorplan ci-top-early
+.PHONY: ci-function ci-tile-early ci-tile-floorplan ci-top-early reset-check
 
 # CONTINUOUS INTEGRATION
 # Function checks of the whole design, the tile through global placement with
 # its floorplan and scan targets, and the early sign-off of both levels.
-ci: ci-function ci-tile ci-tile-floorplan ci-tile-early ci-top-early
+ci: ci-function reset-check ci-tile ci-tile-floorplan ci-tile-early ci-top-early
 
 ci-function:
 	signoff run signoff/jacamar_gemm.toml --only lock,design,bench,coverage,mutants --out $(CI)/function
@@ -20,3 +20,7 @@ ci-tile-early: ci-tile
 
 ci-top-early: $(BUILD)/jacamar_gemm/1_synth.v
 	signoff run signoff/jacamar_gemm.toml --early $(BUILD)/jacamar_gemm/1_synth.v --out $(CI)/top_early
+
+# Four-state reset check of the RTL in Icarus.
+reset-check:
+	$(PYTHON) scripts/reset_check.py --out $(BUILD)/reset_check

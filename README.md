@@ -28,6 +28,7 @@ routing, GDS and the full sign-off runs are the next work.
 | channel between tile rows | at most 10 um | 10.0 um | b150543, P3 |
 | static IR drop | 0.5% tile, 2.5% top | not run with bump feeds yet | |
 | bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 10 of 10 runs, coverage and mutants pass with no survivor | b150543, CI |
+| four-state reset check | no control output unknown after reset | passes in CI (`make reset-check`); its first run found `r_last` unknown, now reset | see runs/reset_check.rst |
 | sign-off | SIGNOFF PASS at both levels | not run past `--early` (SIGNOFF PARTIAL, all early checks pass) | b150543 |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The open items, with
@@ -46,7 +47,8 @@ with NumPy for the layout pictures.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` after checking the tools |
-| `make ci` | bench, coverage and mutants; the tile to global placement with its floorplan and scan check; early sign-off of both levels |
+| `make reset-check` | the four-state reset check of the RTL in Icarus |
+| `make ci` | bench, coverage and mutants; the reset check; the tile to global placement with its floorplan and scan check; early sign-off of both levels |
 | `make tile` / `make top` | each level from RTL to detailed placement |
 | `make tile-abstract` | the tile's LEF and one Liberty a corner for the top |
 | `make tile-report top-report` | timing, utilization and Vt reports of the placed levels |
