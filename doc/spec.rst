@@ -476,13 +476,13 @@ view and take a 10% derate. The shift mode times ``clk`` at 10 ns with
 ``scan_en`` and ``test_mode`` held at 1, and ``cfg_clk`` as the gate output
 divided by one.
 
-The flow's own SDC, which leaves ``scan_en`` free so that shift paths get
-hold repair, gives paths from ``scan_en`` ten cycles for setup and keeps
-hold at the launching edge. ``scan_en`` is 0 in operation and changes only
-between shifts under the 10 ns shift clock, and the sign-off shift mode
-times it at exactly that period. The sign-off modes hold ``scan_en`` by case
-analysis and carry no such exception. The flow's SDC gives the same ten
-cycles to paths through a lock-up latch, which opens half a cycle after its
+The flow's own SDC leaves ``scan_en`` and ``test_mode`` free, so that
+shift paths get hold repair, and declares no path from either port. Both
+are static while the clocks run: ``scan_en`` is 0 in operation and changes
+only between shifts, and the bench asserts that both stay 0 in every
+functional run. The sign-off modes hold them by case analysis and carry no
+such exception. The flow's SDC gives ten cycles for setup, with hold at the
+launching edge, to paths through a lock-up latch, which opens half a cycle after its
 ``cfg_clk`` flop launches and feeds only the SI pin of a ``clk`` flop. SI is
 sampled only with ``scan_en`` at 1, so those paths count only under the
 10 ns shift clock, at which the sign-off shift mode times them.

@@ -219,6 +219,16 @@ $(TOP_ECO)/slew_input.changes: $(TOP_ECO_INPUT)
 	STAGE=slew_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SLEW_TARGET=$(TOP_SLEW_TARGET) \
 	  SLEW_BUFFER=BUFx4_ASAP7_75t_R $(call top-openroad,eco_slew_input,$(FLOW_SCRIPTS)/eco_slew_list.tcl,$<,$@,ss)
 
+# The data cells of paths under the setup target at SS, one threshold down.
+TOP_SETUP_TARGET := 5
+top-eco-list: $(TOP_ECO)/setup_input.changes
+$(TOP_ECO)/setup_input.changes: private TOP_REPORTS := $(TOP_ECO)/reports
+$(TOP_ECO)/setup_input.changes: private TOP_LOGS := $(TOP_ECO)/logs
+$(TOP_ECO)/setup_input.changes: $(TOP_ECO_INPUT)
+	mkdir -p $(TOP_ECO)/reports
+	STAGE=setup_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SETUP_LIST_TARGET=$(TOP_SETUP_TARGET) \
+	  $(call top-openroad,eco_setup_input,$(FLOW_SCRIPTS)/eco_setup_list.tcl,$<,$@,ss)
+
 $(eval $(call stamp-rule,$(TOP)/stamps/eco.hash,$(TOP_ECO_INPUT) $(TOP_ECO_LIST) $(FLOW_SCRIPTS)/eco.tcl \
   $(TOP_COMMON),TOP_ECO_SPEF TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS FILL_CELLS))
 
