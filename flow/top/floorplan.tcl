@@ -70,6 +70,12 @@ set strap_pitch $::env(STRAP_PITCH)
 # The buffer channel takes what the bend leaves west of the bank column, and
 # no less than this.
 set bank_channel 20.0
+# Between the two bank rows. Abutted, the upper bank's lowest pin
+# (read_data[0], 0.048 um above its edge) met the lower bank's M4
+# obstruction: two M4 spacing markers that detailed routing kept after 64
+# passes (runs P8 to P11). Two rows clear it; the SRAMs' highest pin stands
+# 0.264 um below their top edge and routes clean there.
+set bank_row_gap 0.54
 set least_buffer_channel 10.0
 # Between the two tile rows of an arm: the issue registers of each pair.
 set tile_channel 10.0
@@ -98,7 +104,7 @@ proc side_for_area {area} {
 # FLOORPLAN FOR ONE SIDE
 proc lay_out {side} {
   global core_margin macro_halo bank_channel tile_channel bend_gap arm_gap
-  global load_strip banks buffers tiles bank_width bank_height buffer_width buffer_height
+  global load_strip banks buffers tiles bank_width bank_height buffer_width buffer_height bank_row_gap
   global tile_width tile_height
   set quadrant [expr {$side / 2.0}]
   set m $core_margin
@@ -119,11 +125,11 @@ proc lay_out {side} {
   set left_x [expr {$right_x - $bank_channel - $bank_width}]
   set top_y [expr {$quadrant - $bend_gap - $bank_height}]
   foreach {left right} $banks row {0 1} {
-    set y [expr {$top_y - $row * $bank_height}]
+    set y [expr {$top_y - $row * ($bank_height + $bank_row_gap)}]
     place_macro -macro_name [$left getName] -location [list $left_x $y] -orientation MY
     place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0
   }
-  dict set ::plan bank_column [list $left_x [expr {$top_y - $bank_height}] \
+  dict set ::plan bank_column [list $left_x [expr {$top_y - $bank_height - $bank_row_gap}] \
     [expr {$right_x + $bank_width}] [expr {$top_y + $bank_height}]]
 
   # Activation buffers: a facing pair above the load strip by the a_ pins,
