@@ -203,17 +203,18 @@ top-balance-list: $(TOP)/9_recover.odb
 .PHONY: top-eco top-eco-list
 top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/hold_final.changes
 
-top-eco-list: private TOP_REPORTS := $(TOP_ECO)/reports
-top-eco-list: private TOP_LOGS := $(TOP_ECO)/logs
-top-eco-list: $(TOP_ECO_INPUT)
+top-eco-list: $(TOP_ECO)/hold_input.changes
+$(TOP_ECO)/hold_input.changes: private TOP_REPORTS := $(TOP_ECO)/reports
+$(TOP_ECO)/hold_input.changes: private TOP_LOGS := $(TOP_ECO)/logs
+$(TOP_ECO)/hold_input.changes: $(TOP_ECO_INPUT)
 	mkdir -p $(TOP_ECO)/reports
-	$(call top-hold-list,input_ff,$(TOP_ECO_SPEF),$(TOP_ECO_INPUT),$(TOP_ECO)/hold_input.changes)
+	$(call top-hold-list,input_ff,$(TOP_ECO_SPEF),$<,$@)
 
 # The drivers of nets over the slew target at SS, by resize or buffer.
 TOP_SLEW_TARGET := 290
-top-eco-list: private TOP_REPORTS := $(TOP_ECO)/reports
-top-eco-list: private TOP_LOGS := $(TOP_ECO)/logs
 top-eco-list: $(TOP_ECO)/slew_input.changes
+$(TOP_ECO)/slew_input.changes: private TOP_REPORTS := $(TOP_ECO)/reports
+$(TOP_ECO)/slew_input.changes: private TOP_LOGS := $(TOP_ECO)/logs
 $(TOP_ECO)/slew_input.changes: $(TOP_ECO_INPUT)
 	mkdir -p $(TOP_ECO)/reports
 	STAGE=slew_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SLEW_TARGET=$(TOP_SLEW_TARGET) \
@@ -228,6 +229,11 @@ $(TOP_ECO)/setup_input.changes: $(TOP_ECO_INPUT)
 	mkdir -p $(TOP_ECO)/reports
 	STAGE=setup_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SETUP_LIST_TARGET=$(TOP_SETUP_TARGET) \
 	  $(call top-openroad,eco_setup_input,$(FLOW_SCRIPTS)/eco_setup_list.tcl,$<,$@,ss)
+
+# The three lists as one, each cell, pin and net changed once.
+top-eco-list: $(TOP_ECO)/input.changes
+$(TOP_ECO)/input.changes: $(foreach list,hold slew setup,$(TOP_ECO)/$(list)_input.changes)
+	$(PYTHON) $(FLOW_SCRIPTS)/eco_merge.py $^ --out $@
 
 $(eval $(call stamp-rule,$(TOP)/stamps/eco.hash,$(TOP_ECO_INPUT) $(TOP_ECO_LIST) $(FLOW_SCRIPTS)/eco.tcl \
   $(TOP_COMMON),TOP_ECO_SPEF TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS FILL_CELLS))
