@@ -4,11 +4,13 @@ source $::env(FLOW_SCRIPTS)/utilization.tcl
 report_stage $::env(STAGE)
 
 # HOLD ENDPOINTS
-# One delay cell before every register pin whose hold slack is under the
-# margin, worst first. Ports are listed as comments, since a port's own
-# budget is fixed at the level above.
+# Delay cells before every register pin whose hold slack is under the
+# margin, worst first: one, or with HOLD_CELL_DELAY as many as the shortfall
+# needs. Ports are listed as comments, since a port's own budget is fixed at
+# the level above.
 set corner [lindex $::env(CORNERS) 0]
 set margin $::env(HOLD_LIST_MARGIN)
+set cell_delay [expr {[info exists ::env(HOLD_CELL_DELAY)] ? $::env(HOLD_CELL_DELAY) : 0}]
 set stream [open $::env(OUTPUT) w]
 puts $stream "# hold endpoints under $margin ps at $corner, $parasitics"
 set count 0
@@ -19,7 +21,10 @@ foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_
   if {[$pin is_top_level_port]} {
     puts $stream "# port [get_full_name $pin]  $slack ps"
   } else {
-    puts $stream "hold [get_full_name $pin] $::env(HOLD_CELL)  # $slack ps"
+    set cells [expr {$cell_delay > 0 ? int(ceil(($margin - $slack) / $cell_delay)) : 1}]
+    for {set cell 0} {$cell < max(1, $cells)} {incr cell} {
+      puts $stream "hold [get_full_name $pin] $::env(HOLD_CELL)  # $slack ps"
+    }
   }
   incr count
 }

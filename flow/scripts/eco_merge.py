@@ -19,20 +19,28 @@ def read_changes(path):
 def merge(paths):
     resized = {}
     swapped = {}
-    lines = []
-    seen = set()
-    for path, number, words, line in (change for path in paths for change in read_changes(path)):
-        verb = words[0]
-        if verb not in ("resize", "swap_vt", "buffer", "hold") or len(words) != 3:
-            sys.exit(f"{path}:{number}: cannot merge '{line}'")
-        target = words[1]
-        if verb == "resize":
-            resized.setdefault(target, (words[2], line))
-        elif verb == "swap_vt":
-            swapped.setdefault(target, (words[2], line))
-        elif (verb, target) not in seen:
-            seen.add((verb, target))
-            lines.append(line)
+    buffers = {}
+    holds = {}
+    for path in paths:
+        # A pin takes the most delay cells that any one list gives it.
+        list_holds = {}
+        for _, number, words, line in read_changes(path):
+            verb = words[0]
+            if verb not in ("resize", "swap_vt", "buffer", "hold") or len(words) != 3:
+                sys.exit(f"{path}:{number}: cannot merge '{line}'")
+            target = words[1]
+            if verb == "resize":
+                resized.setdefault(target, (words[2], line))
+            elif verb == "swap_vt":
+                swapped.setdefault(target, (words[2], line))
+            elif verb == "buffer":
+                buffers.setdefault(target, line)
+            else:
+                list_holds.setdefault(target, []).append(line)
+        for pin, pin_lines in list_holds.items():
+            if len(pin_lines) > len(holds.get(pin, [])):
+                holds[pin] = pin_lines
+    lines = list(buffers.values()) + [line for pin_lines in holds.values() for line in pin_lines]
 
     # A cell that is resized and swapped takes the new size in the new flavour.
     merged = []

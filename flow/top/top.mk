@@ -189,7 +189,7 @@ top-eco-route = ECO_CHANGES=$(TOP_ECO_LIST) SPEF=$(TOP_ECO_SPEF) OUTPUT_STEM=$(T
   BASE_VIOLATIONS=$$(grep -c 'violation type' $(TOP)/reports/route_drc.rpt) ROUTE_ITERATIONS=16 \
   $(call top-route-openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,$(TOP_ECO_INPUT),,ss)
 top-hold-list = STAGE=$(1) SPEF=$(2) CLOCK_TREE_BUILT=1 HOLD_CELL=$(TOP_HOLD_CELL) \
-  HOLD_LIST_MARGIN=$(TOP_HOLD_MARGIN) $(call top-openroad,eco_$(1),$(FLOW_SCRIPTS)/eco_hold_list.tcl,$(3),$(4),ff)
+  HOLD_LIST_MARGIN=$(TOP_HOLD_MARGIN) $(call top-openroad,eco_$(1),$(FLOW_SCRIPTS)/eco_hold_list.tcl,$(3),$(4),$(or $(5),ff))
 
 # CLOCK CHAINS ON THE ROUTED WIRES
 # The delay cells that bring each held clock pin to the latest arrival on
@@ -203,12 +203,29 @@ top-balance-list: $(TOP)/9_recover.odb
 .PHONY: top-eco top-eco-list
 top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/hold_final.changes
 
-top-eco-list: $(TOP_ECO)/hold_input.changes
-$(TOP_ECO)/hold_input.changes: private TOP_REPORTS := $(TOP_ECO)/reports
-$(TOP_ECO)/hold_input.changes: private TOP_LOGS := $(TOP_ECO)/logs
-$(TOP_ECO)/hold_input.changes: $(TOP_ECO_INPUT)
+# Hold in each sign-off mode at FF and SS, a session each, with as many
+# delay cells as each shortfall needs.
+TOP_HOLD_CELL_DELAY_ff := 8
+TOP_HOLD_CELL_DELAY_ss := 15
+TOP_HOLD_LISTS := $(foreach mode,func shift,$(foreach corner,ff ss,$(TOP_ECO)/hold_$(mode)_$(corner).changes))
+top-eco-list: $(TOP_HOLD_LISTS)
+$(TOP_ECO)/hold_func_%.changes: private TOP_SDC := constraints/jacamar_gemm_func.sdc
+$(TOP_ECO)/hold_shift_%.changes: private TOP_SDC := $(TOP_ECO)/shift_session.sdc
+$(filter $(TOP_ECO)/hold_shift_%,$(TOP_HOLD_LISTS)): $(TOP_ECO)/shift_session.sdc
+$(TOP_HOLD_LISTS): private TOP_REPORTS := $(TOP_ECO)/reports
+$(TOP_HOLD_LISTS): private TOP_LOGS := $(TOP_ECO)/logs
+$(TOP_HOLD_LISTS): $(TOP_ECO)/hold_%.changes: $(TOP_ECO_INPUT)
 	mkdir -p $(TOP_ECO)/reports
-	$(call top-hold-list,input_ff,$(TOP_ECO_SPEF),$<,$@)
+	HOLD_CELL_DELAY=$(TOP_HOLD_CELL_DELAY_$(lastword $(subst _, ,$*))) \
+	  $(call top-hold-list,$*,$(TOP_ECO_SPEF),$<,$@,$(lastword $(subst _, ,$*)))
+
+# The installed OpenROAD passes no rising edge through the kit's ICG with SE
+# held at 1, which leaves cfg_clk without its latency in shift. The shift
+# sessions hold the registers' SE pins instead, as the hand-off shift SDC does.
+$(TOP_ECO)/shift_session.sdc: constraints/jacamar_gemm_shift.sdc
+	mkdir -p $(@D)
+	sed 's/^set_case_analysis 1 \[get_ports scan_en\]$$/set_case_analysis 1 [get_pins -of_objects [all_registers] -filter {lib_pin_name == SE}]/' $< > $@
+	grep -q 'lib_pin_name == SE' $@
 
 # The drivers of nets over the slew target at SS, by resize or buffer.
 TOP_SLEW_TARGET := 290
@@ -232,7 +249,7 @@ $(TOP_ECO)/setup_input.changes: $(TOP_ECO_INPUT)
 
 # The three lists as one, each cell, pin and net changed once.
 top-eco-list: $(TOP_ECO)/input.changes
-$(TOP_ECO)/input.changes: $(foreach list,hold slew setup,$(TOP_ECO)/$(list)_input.changes)
+$(TOP_ECO)/input.changes: $(TOP_HOLD_LISTS) $(foreach list,slew setup,$(TOP_ECO)/$(list)_input.changes)
 	$(PYTHON) $(FLOW_SCRIPTS)/eco_merge.py $^ --out $@
 
 $(eval $(call stamp-rule,$(TOP)/stamps/eco.hash,$(TOP_ECO_INPUT) $(TOP_ECO_LIST) $(FLOW_SCRIPTS)/eco.tcl \
