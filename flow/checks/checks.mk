@@ -50,14 +50,15 @@ flat-timing: $(TILE)/final.odb $(TOP)/final.odb
 
 # SIGN-OFF
 # The tile first, since the top's levels check reads the tile's run. Run with
-# make -k to go on past a failing level.
+# make -k to go on past a failing level; SIGNOFF_FLAGS=--record records both.
+SIGNOFF_FLAGS :=
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top checks
 signoff-tile: $(TILE)/final.odb $(TILE)/final.gds
-	signoff run signoff/jg_tile.toml
+	signoff run signoff/jg_tile.toml $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP)/final.odb $(TOP)/final.gds | signoff-tile
-	signoff run signoff/jacamar_gemm.toml
+	signoff run signoff/jacamar_gemm.toml $(SIGNOFF_FLAGS)
 
 # IR DROP OF BOTH LEVELS
 # From the two sign-off runs: each rail's drop at each level within its

@@ -247,10 +247,15 @@ $(TOP_ECO)/setup_input.changes: $(TOP_ECO_INPUT)
 	STAGE=setup_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SETUP_LIST_TARGET=$(TOP_SETUP_TARGET) \
 	  $(call top-openroad,eco_setup_input,$(FLOW_SCRIPTS)/eco_setup_list.tcl,$<,$@,ss)
 
-# The three lists as one, each cell, pin and net changed once.
+# The lists as one, each cell, pin and net changed once. A later round reads
+# the last ECO's database (TOP_ECO_INPUT, TOP_ECO_SPEF) and extends that
+# ECO's list, TOP_ECO_BASE, line for line, so that the whole list is applied
+# to the recovered database again.
+TOP_ECO_BASE :=
 top-eco-list: $(TOP_ECO)/input.changes
 $(TOP_ECO)/input.changes: $(TOP_HOLD_LISTS) $(foreach list,slew setup,$(TOP_ECO)/$(list)_input.changes)
-	$(PYTHON) $(FLOW_SCRIPTS)/eco_merge.py $^ --out $@
+	$(PYTHON) $(FLOW_SCRIPTS)/eco_merge.py $^ --out $@ \
+	  $(if $(TOP_ECO_BASE),--base $(TOP_ECO_BASE) --made $(TOP_ECO)/reports/eco_changes.txt)
 
 $(eval $(call stamp-rule,$(TOP)/stamps/eco.hash,$(TOP_ECO_INPUT) $(TOP_ECO_LIST) $(FLOW_SCRIPTS)/eco.tcl \
   $(TOP_COMMON),TOP_ECO_SPEF TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS FILL_CELLS))
