@@ -260,6 +260,7 @@ $(TOP_ECO)/input.changes: $(TOP_HOLD_LISTS) $(foreach list,slew setup,$(TOP_ECO)
 $(eval $(call stamp-rule,$(TOP)/stamps/eco.hash,$(TOP_ECO_INPUT) $(TOP_ECO_LIST) $(FLOW_SCRIPTS)/eco.tcl \
   $(TOP_COMMON),TOP_ECO_SPEF TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS FILL_CELLS))
 
+$(TOP_ECO)/final.odb: private NUM_CORES := $(ROUTE_CORES)
 $(TOP_ECO)/final.odb: private TOP_REPORTS := $(TOP_ECO)/reports
 $(TOP_ECO)/final.odb: private TOP_LOGS := $(TOP_ECO)/logs
 $(TOP_ECO)/final.odb: $(TOP)/stamps/eco.hash
@@ -301,6 +302,10 @@ top-report: $(TOP)/5_place.odb
 # One colour a top-level module; the tiles and SRAMs show as macros.
 top-picture: $(TOP)/5_place.odb
 	$(call picture,$<,$(TOP)/reports/place.png,M9,.)
+
+.PHONY: top-final-picture
+top-final-picture: $(TOP)/final.odb
+	$(call picture,$<,$(TOP)/reports/final.png,M9,.)
 
 top-early: $(TOP)/5_place.odb
 	signoff run signoff/jacamar_gemm.toml --early $(TOP)/5_place.odb --out $(TOP)/early
