@@ -1,6 +1,37 @@
 source $::env(FLOW_SCRIPTS)/report_design.tcl
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
 source $::env(FLOW_SCRIPTS)/utilization.tcl
+
+# SWAPS OF THE SAME ROUND
+# The setup list's threshold swaps speed up the paths through their cells,
+# hold paths too, and keep the routed parasitics. With SWAP_LIST they are
+# made here first, so that the hold cells cover the database that the ECO
+# will make.
+if {[info exists ::env(SWAP_LIST)] && $::env(SWAP_LIST) ne ""} {
+  set swapped 0
+  set stream [open $::env(SWAP_LIST)]
+  while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+    if {![llength $words]} {
+      continue
+    }
+    if {[lindex $words 0] ne "swap_vt" || [llength $words] != 3} {
+      utl::error FLW 789 "$::env(SWAP_LIST): a swap list holds only swap_vt INST R|L|SL, not: $line"
+    }
+    lassign $words - name flavour
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem]} {
+      utl::error FLW 790 "$::env(SWAP_LIST): $name is not a cell with a Vt flavour."
+    }
+    set master [[ord::get_db] findMaster $stem$flavour]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+      utl::error FLW 785 "$::env(SWAP_LIST): $name can't take $stem$flavour."
+    }
+    incr swapped
+  }
+  close $stream
+  append parasitics ", after the $swapped swaps of $::env(SWAP_LIST)"
+}
 report_stage $::env(STAGE)
 
 # HOLD ENDPOINTS

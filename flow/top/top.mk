@@ -204,7 +204,8 @@ top-balance-list: $(TOP)/9_recover.odb
 top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/hold_final.changes
 
 # Hold in each sign-off mode at FF and SS, a session each, with as many
-# delay cells as each shortfall needs.
+# delay cells as each shortfall needs, on the database with the round's
+# setup swaps made (SWAP_LIST).
 TOP_HOLD_CELL_DELAY_ff := 8
 TOP_HOLD_CELL_DELAY_ss := 15
 TOP_HOLD_LISTS := $(foreach mode,func shift,$(foreach corner,ff ss,$(TOP_ECO)/hold_$(mode)_$(corner).changes))
@@ -214,9 +215,9 @@ $(TOP_ECO)/hold_shift_%.changes: private TOP_SDC := $(TOP_ECO)/shift_session.sdc
 $(filter $(TOP_ECO)/hold_shift_%,$(TOP_HOLD_LISTS)): $(TOP_ECO)/shift_session.sdc
 $(TOP_HOLD_LISTS): private TOP_REPORTS := $(TOP_ECO)/reports
 $(TOP_HOLD_LISTS): private TOP_LOGS := $(TOP_ECO)/logs
-$(TOP_HOLD_LISTS): $(TOP_ECO)/hold_%.changes: $(TOP_ECO_INPUT)
+$(TOP_HOLD_LISTS): $(TOP_ECO)/hold_%.changes: $(TOP_ECO_INPUT) $(TOP_ECO)/setup_input.changes
 	mkdir -p $(TOP_ECO)/reports
-	HOLD_CELL_DELAY=$(TOP_HOLD_CELL_DELAY_$(lastword $(subst _, ,$*))) \
+	SWAP_LIST=$(TOP_ECO)/setup_input.changes HOLD_CELL_DELAY=$(TOP_HOLD_CELL_DELAY_$(lastword $(subst _, ,$*))) \
 	  $(call top-hold-list,$*,$(TOP_ECO_SPEF),$<,$@,$(lastword $(subst _, ,$*)))
 
 # The installed OpenROAD passes no rising edge through the kit's ICG with SE
@@ -237,14 +238,16 @@ $(TOP_ECO)/slew_input.changes: $(TOP_ECO_INPUT)
 	STAGE=slew_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SLEW_TARGET=$(TOP_SLEW_TARGET) \
 	  SLEW_BUFFER=BUFx4_ASAP7_75t_R $(call top-openroad,eco_slew_input,$(FLOW_SCRIPTS)/eco_slew_list.tcl,$<,$@,ss)
 
-# The data cells of paths under the setup target at SS, one threshold down.
+# The data cells of paths under the setup target at SS, one threshold down
+# a pass, timed again after each pass's swaps.
 TOP_SETUP_TARGET := 5
+TOP_SETUP_PASSES := 4
 top-eco-list: $(TOP_ECO)/setup_input.changes
 $(TOP_ECO)/setup_input.changes: private TOP_REPORTS := $(TOP_ECO)/reports
 $(TOP_ECO)/setup_input.changes: private TOP_LOGS := $(TOP_ECO)/logs
 $(TOP_ECO)/setup_input.changes: $(TOP_ECO_INPUT)
 	mkdir -p $(TOP_ECO)/reports
-	STAGE=setup_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SETUP_LIST_TARGET=$(TOP_SETUP_TARGET) \
+	STAGE=setup_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SETUP_LIST_TARGET=$(TOP_SETUP_TARGET) SETUP_LIST_PASSES=$(TOP_SETUP_PASSES) \
 	  $(call top-openroad,eco_setup_input,$(FLOW_SCRIPTS)/eco_setup_list.tcl,$<,$@,ss)
 
 # The lists as one, each cell, pin and net changed once. A later round reads
