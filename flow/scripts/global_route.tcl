@@ -23,10 +23,16 @@ estimate_parasitics -global_routing
 
 # REPAIR
 # Electrical repair, then setup and hold on the global routes. The cells that
-# move are routed again incrementally.
+# move are routed again incrementally. A repeater that repair puts on a long
+# net over a macro can land beyond the legalizer's default reach (500 sites,
+# 100 rows) from a free site; MAX_DISPLACEMENT (um in x and y) widens it.
+set legalize_args {}
+if {[info exists ::env(MAX_DISPLACEMENT)] && $::env(MAX_DISPLACEMENT) ne ""} {
+  set legalize_args [list -max_displacement $::env(MAX_DISPLACEMENT)]
+}
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
@@ -35,7 +41,7 @@ if {$::env(HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 }
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 
 # FILL

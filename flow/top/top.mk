@@ -140,11 +140,14 @@ $(eval $(call stamp-rule,$(TOP)/stamps/cts_hold.hash,$(TOP)/stamps/cts.hash flow
 $(TOP)/6_hold.odb: $(TOP)/stamps/cts_hold.hash | $(TOP)/6_cts.odb
 	STAGE=cts_hold REROUTE=0 $(call top-route-openroad,6_hold,flow/top/hold.tcl,$(TOP)/6_cts.odb,$@,ff)
 
+# Repair's repeaters on nets over the tiles may stand in the two rows between
+# the tiles and the notch, 27 um from the nearest free site (run P14).
+TOP_MAX_DISPLACEMENT := 60 60
 $(eval $(call stamp-rule,$(TOP)/stamps/groute.hash,$(TOP)/stamps/cts_hold.hash $(FLOW_SCRIPTS)/global_route.tcl \
-  $(TOP_COMMON),TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS))
+  $(TOP_COMMON),TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS TOP_MAX_DISPLACEMENT))
 
 $(TOP)/7_groute.odb: $(TOP)/stamps/groute.hash | $(TOP)/6_hold.odb
-	$(call top-route-openroad,7_groute,$(FLOW_SCRIPTS)/global_route.tcl,$(TOP)/6_hold.odb,$@,ss)
+	MAX_DISPLACEMENT='$(TOP_MAX_DISPLACEMENT)' $(call top-route-openroad,7_groute,$(FLOW_SCRIPTS)/global_route.tcl,$(TOP)/6_hold.odb,$@,ss)
 
 # The clock chains are set again on the global routes, at SS.
 $(eval $(call stamp-rule,$(TOP)/stamps/balance.hash,$(TOP)/stamps/groute.hash flow/top/balance.tcl \
