@@ -5,6 +5,11 @@ Jacamar-GEMM is delivered as one hardened macro, ``jacamar_gemm``, that the
 NPU places four times. The macro is L-shaped. Its north-east quarter is left
 to the NPU's shared DMA engine and holds no cell, wire, pin or strap of ours.
 
+The macro is not signed off yet. The figures below come from the last
+complete runs, T4 for the tile and P11 or P13 for the top, and each figure
+names its run. Every top figure will be replaced by the figures of the run
+that signs off.
+
 Views
 -----
 
@@ -29,20 +34,15 @@ Each Liberty view is written in a session that holds only its own corner,
 because with several corners loaded the fast view takes the slow corner's
 clock-to-output. The views are written without input drivers, so an arc
 holds no driving cell of ours. The SRAMs are the kit's ``fakeram7`` macros,
-which have a typical view only and no layout; the GDS keeps their cells
+which have a typical view only and no layout. The GDS keeps their cells
 empty. The kit has one set of extraction rules, so one SPEF a level serves
 every corner. The top's SPEF stops at the tile pins, and each tile instance
 takes ``jg_tile.spef`` by its instance path.
 
-The macro's LEF is an L. OpenROAD's abstract writer blocks the whole
-bounding box on every layer in use, so the hand-off step cuts each of those
-obstructions back to two rectangles around the floorplan's notch blockage.
-No pin lies in the notch.
-
 The SDCs stand alone. They source no other file, hold no variable or
 expression, and name only objects of the hand-off netlists. Our own SDCs
 count each port budget from the clock arrival at the register nearest the
-mean, which the sign-off command's SDC helper finds in the routed layout.
+mean, which the sign-off command's SDC procedures find in the routed layout.
 The hand-off step reads each level with its SPEF at SS before the SDC, as
 the sign-off does, and writes that arrival into every port delay. It is
 added to an input budget and taken off an output budget, the early arrival
@@ -52,6 +52,14 @@ the arrivals it used beside its port budgets and propagates the clocks. The
 port delays are therefore right at SS only. The tree is faster at FF, so
 port hold at FF needs the arrivals measured again at that corner.
 
+In the shift SDCs ``scan_en`` is held at 1 on the registers' SE pins rather
+than on the port. The installed OpenSTA passes no rising edge through the
+kit's ICG while its SE pin is held at 1, which would leave every register
+behind a clock gate without a clock. The clock gates instead see
+``scan_en`` as an input with the budgets of ``scan_in``, so their SE paths
+are timed at the 10 ns shift period. The func SDCs hold ``scan_en`` at 0 on
+the port as usual.
+
 Standalone check
 ~~~~~~~~~~~~~~~~
 
@@ -59,47 +67,193 @@ Standalone check
 its logs to ``build/checks/handoff/``. It runs two checks and fails if
 either fails:
 
-- ``scripts/check_lef_notch.py`` parses the macro's LEF and fails on every
-  pin or obstruction shape that overlaps the notch, the north-east half of
-  the width and of the height given by SIZE, and on any statement it cannot
-  read.
+- ``scripts/check_lef_notch.py`` holds the macro's LEF to the notch (see
+  Notch below).
 - ``scripts/check_handoff.py`` first holds each SDC to plain SDC commands
   and object queries. It then opens a fresh ``sta`` session for each level
   and mode with the kit's SS Liberty of the standard cells and the SRAMs'
   only view, reads the hand-off netlists, SPEF and SDC, and fails on any
   warning or error after the Liberty is read and on any unconstrained
   endpoint (``check_setup -verbose``, ``report_checks -unconstrained``). It
-  reports the worst setup and hold slack at SS.
+  reports the worst setup and hold slack at SS but does not fail on a
+  negative slack.
 
-On the views of runs P8 and T3 the LEF check passes and the SDC check fails
-on known causes. The slacks in ``func`` match those of the sign-off at SS
-within 0.1 ps.
+Run H2 wrote the SDCs of runs P11 and T4 with the shift change above and ran
+the SDC check's four sessions at SS:
 
-============  =====  ========  =======  =============
-level         mode   setup ps  hold ps  unconstrained
-============  =====  ========  =======  =============
-jg_tile       func   +26.1     +19.9    0
-jg_tile       shift  +9,191.0  +59.4    2,048
-jacamar_gemm  func   -551.0    -159.6   2
-jacamar_gemm  shift  +4,027.9  -279.3   28,385
-============  =====  ========  =======  =============
+=============  =====  =============  ========  =======
+level          mode   unconstrained  setup ps  hold ps
+=============  =====  =============  ========  =======
+jg_tile        func   0              +26.1     +19.9
+jg_tile        shift  0              +8,713.3  +19.9
+jacamar_gemm   func   0              -275.2    -1.4
+jacamar_gemm   shift  0              +3,161.9  -2.0
+=============  =====  =============  ========  =======
 
-- In ``shift`` every clock gate has its test enable held at 1, and OpenSTA
-  passes no rising edge through the kit's ICG then, so the registers behind
-  the gates (20 gates in each tile, 184 in the whole macro) are left
-  untimed. The sign-off times them and finds no unconstrained endpoint.
-- In ``func`` the first stages of the two reset synchronizers are bounded
-  by ``set_max_delay`` from ``rst_n`` and ``cfg_rst_n``, which have no input
-  delay, so ``check_setup`` counts them as unconstrained.
+Before the change the shift sessions had 2,048 (tile) and 28,385 (top)
+unconstrained endpoints. The tile's shift setup is now set by the new
+``scan_en`` paths into the clock gates. With those paths left out, the tile
+reads +9,026.1 and +19.9 ps, the figures of T4's sign-off. The top's -2.0 ps
+is on scan hops such as ``u_bank_xbar.g_slot[1].weight_q[243]`` to
+``u_distribute.bend_weight[738]/SI``, which sit behind clock gates, so the
+check did not time them before.
+
+Not checked in H2: the TT and FF corners, the LEF and Liberty views, which
+were not written again from P11, and ``make handoff-check`` as a whole.
 
 Pins and layers
 ---------------
 
 The load and result ports are on the south edge in the fabric's lane order,
-the clock, resets, test ports and AXI4-Lite port on the west edge. South
-pins are on M5 and west pins on M4. The macro routes signals on M1 to M7, so the NPU may
-route over it on M8 and above only where it leaves our straps alone. The
-supply pins are the M9 straps of VDD and VSS.
+and the clock, resets, test ports and AXI4-Lite port are on the west edge.
+South pins are on M5 and west pins on M4. The macro routes signals on M1 to
+M7, so the NPU may route over it on M8 and above only where it leaves our
+straps alone. The supply pins are the M9 straps of VDD and VSS.
+
+Notch
+-----
+
+The die is an L in a bounding box of 363.96 x 363.96 um. The notch is the
+north-east quadrant of 181.98 x 181.98 um, and the NPU may use all of it.
+
+OpenROAD's abstract writer blocks the whole bounding box on every layer in
+use. The hand-off step therefore cuts each of those obstructions back to
+two rectangles around the floorplan's notch blockage, so the LEF has two
+obstructions a layer (32 in all) and no pin in the notch.
+``scripts/check_lef_notch.py`` parses the LEF and fails on every pin or
+obstruction shape that overlaps the notch (half the width and half the
+height given by SIZE, from the north-east corner) and on any statement it
+cannot read. It passed on the LEF of run P8 (run H1), with 0 shapes in the
+notch against 16 before the cut. The LEF of P11 has not been written and
+checked yet.
+
+Clocks
+------
+
+``clk`` is the only clock input. ``cfg_clk`` is ``clk`` through an
+integrated clock gate whose enable is ``cfg_phase``, registered once on
+``clk``. ``cfg_clk`` rises at ``clk`` edge ``n`` when ``cfg_phase`` was
+sampled high at edge ``n-1``. The NPU must toggle ``cfg_phase`` every cycle
+from the divider of its own AXI4-Lite clock, so that ``cfg_clk`` runs at
+500 MHz in that clock's phase. ``cfg_phase`` has the 450 ps input budget of
+the load ports. Its register is not reset, so ``cfg_clk`` keeps running
+through both resets. The AXI4-Lite port and ``irq`` are timed on
+``cfg_clk``, and every path between the two clocks is timed as
+synchronous.
+
+Port budgets count from the mean clock arrival at the port registers. The
+NPU's tree must therefore arrive at our ``clk`` pin with the latency that
+its own registers see, less our insertion delay below. The Liberty views
+also carry the tree's earliest and latest arrival as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The arrival at a register is the mean of the early and late arrival of its
+active edge, so the 5% derates do not count as skew. We measured it in one
+OpenROAD session a corner on the routed databases and SPEF, with the func
+SDC, because with several corners in one session the generated clock takes
+the slow corner's source latency at the fast corner too. Figures are
+min / mean / max in ps.
+
+The tile, run T4, 1,450 registers:
+
+======  ===========================
+corner  clk arrival at the registers
+======  ===========================
+SS      222.9 / 229.2 / 244.8
+TT      154.7 / 159.5 / 172.6
+FF      116.8 / 121.0 / 132.3
+======  ===========================
+
+The macro, run P11, with the tile's Liberty views of T4 and the SRAMs'
+typical view at every corner:
+
+=======================  =====  =====================  =====================  =====================
+sinks                    count  SS                     TT                     FF
+=======================  =====  =====================  =====================  =====================
+``clk`` registers        5,847  450.9 / 520.1 / 701.8  333.8 / 392.8 / 555.4  266.7 / 320.1 / 471.4
+``cfg_clk`` registers    157    427.1 / 436.8 / 449.8  316.0 / 322.7 / 332.8  252.4 / 258.5 / 267.8
+tile ``clk`` pins        8      256.7 / 280.5 / 303.4  187.9 / 212.4 / 234.9  150.3 / 174.3 / 196.3
+=======================  =====  =====================  =====================  =====================
+
+The register counts are the top's own. A tile pin is balanced to arrive
+early by the tile's own insertion delay (229.2 ps at SS), so that the
+tile's registers line up with the top's.
+The means equal the clock arrivals of P11's sign-off. The latest registers
+(about 700 ps at SS) are the collector's, behind the east register tree,
+which also sets P11's port skew of 130.8 ps. P11 is not signed off and its
+tree is being reworked, so these figures will be replaced by the final
+run's.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration
+domain. Both are active low and asynchronous at the pin. Each passes
+through a two-flop synchronizer on its own clock at assertion and at
+release, so the internal reset changes only at an edge of that clock.
+
+=============  ===========  ============================  ==============
+port           clock        clears                        minimum length
+=============  ===========  ============================  ==============
+``rst_n``      ``clk``      passes, buffers, counters     8 ``clk``
+``cfg_rst_n``  ``cfg_clk``  registers, counters, ``irq``  8 ``clk``
+=============  ===========  ============================  ==============
+
+The minimum lengths are the specification's (Resets, Minimum length), and
+shorter pulses are not supported. The two resets may be asserted alone or
+together and released in any order. Counting edges of the port's own clock
+from the first that samples the reset low, a transfer can still be taken at
+the first three edges and is then lost. After that the port takes nothing
+until two cycles of its clock after the release. The testbench's reset
+monitor holds the ports closed from ``clk`` edge 3 after the fall (core
+ports) and from ``clk`` edge 6 (AXI4-Lite and ``irq``). In the testbench
+the design takes the first load row three ``clk`` cycles after the release
+and the first AXI4-Lite read six, because the slave raises
+``s_axil_arready`` one ``cfg_clk`` cycle after ``s_axil_arvalid``.
+
+``test=reset_length`` and ``test=resets`` run every reset at exactly 8
+cycles, alone, together and mid-traffic, with releases stepped across the
+``clk`` and ``cfg_clk`` edges. Both passed in the bench and gate-level
+checks of P11's sign-off, on the synthesized and the final netlists.
+
+With ``test_mode`` at 1 the resets bypass their synchronizers and reach the
+registers straight from the pins. In the func SDC both reset ports are
+bounded by ``set_max_delay 1000`` and are false paths for hold.
+
+Scan chains
+-----------
+
+Every register but the reset synchronizers' flops is on a scan chain. The
+flops are ``SDFH`` cells with QN only, so the data inverts at each flop.
+
+===========  ======  ===============================================  ===
+level        chains  length                                           run
+===========  ======  ===============================================  ===
+``jg_tile``  4       362, 363, 362 and 363 flops (1,450)              T4
+top          32      tile chain plus 187 top flops (188 in chain 28)  P11
+===========  ======  ===============================================  ===
+
+Chain ``i`` of the macro runs from ``scan_in[i]`` through chain ``i mod 4``
+of tile ``i div 4``, then through a band of the top's own flops to
+``scan_out[i]``. A chain therefore holds 549 or 550 flops, and the macro
+17,585 scan flops. A ``DLLx1`` lock-up latch (``scan_lockup_*``) stands
+wherever a chain passes from the ``cfg_clk`` branch to the ``clk`` branch.
+P11 has 15 of them, on chains 3 to 14, 19, 30 and 31. The scan flush last
+shifted all 32 chains in 678 cycles on the netlist of P8, and has not been
+run on P11.
+
+In shift ``scan_en`` and ``test_mode`` are held at 1, ``clk`` runs at
+10 ns, and ``cfg_clk`` is ``clk`` itself through the open gate. Every
+input has an input delay of 4.5 ns and every output an output delay of
+5.0 ns, counted from the mean register arrival. A lock-up latch opens half a cycle after its ``cfg_clk``
+flop launches and feeds only an SI pin. The shift mode times those paths at
+the full 10 ns, and the flow's own SDC gives them a multicycle of 10 for
+setup with hold at the launching edge. ``scan_en`` and ``test_mode`` must
+be 0 in operation, and the func SDC takes paths into the SI pins as false
+on that condition.
 
 Supply and bumps
 ----------------
@@ -110,17 +264,43 @@ corner for VDD and 50 um for VSS, so the VSS bumps sit between the VDD bumps
 on both axes. Each bump has a 16 um square pad on M9 over the straps of its
 rail. Only bumps whose pad lies wholly over the L serve the macro. Our drop
 analysis feeds each rail at every M9 strap of that rail under each of its
-pads.
+pads (33 feed points for VDD and 66 for VSS in P11).
 
-Clocks
-------
+Power and IR drop
+-----------------
 
-``clk`` is the only clock input. ``cfg_clk`` is made inside from ``clk`` and
-``cfg_phase`` as the specification describes, and the AXI4-Lite port and
-``irq`` are timed on it. Port budgets count from the mean clock arrival at
-the port registers, so the NPU's own tree must arrive at our ``clk`` pin
-with the latency that its registers see, less our insertion delay, which the
-timing views carry.
+Power is the sign-off's figure on the dense workload (``test=workload``) at
+TT, in func mode with ``clk`` at 1 ns. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+=====================================  =====  ==========
+item                                   run    power (mW)
+=====================================  =====  ==========
+``jg_tile``                            T4     6.671
+macro in all                           P11    113.6
+of which the 8 tiles at 6.671 each     P11    53.4
+of which the 6 SRAMs                   P11    42.2
+of which the top's standard cells      P11    18.1
+=====================================  =====  ==========
+
+The SRAMs count at their Liberty power (18.2 mW) plus the specification's
+5 mW for each 256x256 and 2 mW for each 64x256 macro (24 mW), so the top's
+figure is an estimate. The tile's power splits into 3.78 mW internal,
+2.89 mW switching and 1.8 uW leakage.
+
+The static drop limit of 3% a rail is split into 0.5% inside a tile and 2.5%
+at the top, because the drops add. The analysis runs at 0.70 V.
+
+====  =====================  =============================  ==============
+rail  tile, T4 (share 0.5%)  top, P11 (share 2.5%)          sum (limit 3%)
+====  =====================  =============================  ==============
+VDD   0.098% (0.68 mV)       2.455% (17.2 mV, ``u_tile5``)  2.553%
+VSS   0.092% (0.64 mV)       2.342% (16.4 mV, ``u_abuf0``)  2.434%
+====  =====================  =============================  ==============
+
+The sums are from ``scripts/ir_sum.py`` on the two sign-off reports, which
+printed ``IR SUM PASS``. The top's analysis counts each tile at T4's
+6.671 mW, drawn along its M5 straps.
 
 ECOs
 ----
@@ -135,17 +315,17 @@ scripts are not touched.
 A change list is a plain text file with one change a line. ``#`` starts a
 comment. Cells, pins and nets are named as the timing reports print them.
 
-===========================================  ================================================
+===========================================  =====================================================
 line                                         change
-===========================================  ================================================
+===========================================  =====================================================
 ``resize INST MASTER``                       another size of the cell, with the same pins
 ``swap_vt INST R|L|SL``                      the same cell in another threshold voltage
 ``buffer NET MASTER``                        a buffer after the net's driver
 ``buffer NET MASTER LOAD_PIN ...``           a buffer before the named loads of the net only
-``hold INST/PIN MASTER``                     a delay cell before one input pin
+``hold INST/PIN MASTER``                     a delay cell before one input pin, placed at that pin
 ``add INST MASTER PIN=NET ...``              a new cell, each of its signal pins on an existing net
-``remove INST``                              the cell taken out; a net left without pins goes too
-===========================================  ================================================
+``remove INST``                              the cell taken out, with any net left without pins
+===========================================  =====================================================
 
 A new cell names its pins, so that a line never depends on the order in
 which a library lists them. A functional fix that needs a new net is
@@ -154,48 +334,97 @@ checked before the first change is made, and a line that is not understood,
 or that names a cell, pin, net or master that does not exist, stops the run
 with its line number. Each cell may be changed by one line only.
 
+Change lists
+~~~~~~~~~~~~
+
+``make tile-eco-list`` times the tile's recovered database at FF alone and
+writes ``eco/hold_input.changes``, with a ``hold`` line for every register
+pin under the tile's hold margin of 6 ps, worst first.
+
+``make top-eco-list`` writes one list for the top from several, each made
+in an OpenROAD session of its own on the routed database and its SPEF:
+
+- ``eco/setup_input.changes`` (``flow/scripts/eco_setup_list.tcl``) times
+  the flow SDC at SS with the clocks propagated and takes every standard
+  cell on the data part of each path under 5 ps one threshold down (RVT to
+  LVT, LVT to SLVT). A swap keeps the cell's footprint and pins, so the
+  session makes each pass's swaps, times the paths again and takes the
+  paths still under 5 ps in the next pass, up to four passes. A cell can
+  thus go two thresholds down in one round. The list's head records each
+  pass.
+- ``eco/hold_{func,shift}_{ff,ss}.changes`` (``eco_hold_list.tcl``), one
+  for each sign-off mode and corner, time the sign-off SDC of the mode at
+  one corner, after the setup list's swaps are made in the session, since
+  the swaps speed up hold paths as well. Every register pin under the
+  4 ps margin gets as many ``BUFx2`` delay cells as its shortfall needs, at
+  8 ps a cell at FF and 15 ps at SS. Ports are listed as comments, since
+  their budgets are fixed at the level above. The shift sessions hold the
+  registers' SE pins at 1 rather than ``scan_en``, as the hand-off shift
+  SDC does.
+- ``eco/slew_input.changes`` (``eco_slew_list.tcl``) times the database at
+  SS and lists the driver of every net with a pin over 290 ps, a margin
+  against the 320 ps limit. A driver that has a stronger size of its own
+  function and Vt flavour gets a ``resize`` to the next size up. Any other
+  driver, such as a hold cell or a cell at its largest size, gets a
+  ``buffer`` line with a ``BUFx4``.
+
+``flow/scripts/eco_merge.py`` merges them into ``eco/input.changes``: each
+cell is changed once (a resize and a swap of the same cell become a resize
+to the new size in the new flavour), and a pin takes the most delay cells
+that any one list gives it.
+
+A second round starts from the first round's result, with
+``TOP_ECO_INPUT`` and ``TOP_ECO_SPEF`` naming ``eco/final.odb`` and
+``eco/final.spef``, and ``TOP_ECO_BASE`` naming the first round's list.
+The merge then keeps the earlier list line for line and folds the new
+changes into it. A change to a cell that the earlier ECO made is written
+on the line that made it, found through the earlier ECO's change log
+(``eco/reports/eco_changes.txt``), because the names of the cells an ECO
+adds carry their line number. The result is one list that the ECO applies
+to the recovered database in a single pass, so the final layout comes from
+one committed list and the recovered database, however many rounds made
+the list.
+
 Running an ECO
 ~~~~~~~~~~~~~~
 
 ::
 
-    make tile-eco-list
     make tile-eco ECO_CHANGES=eco/jg_tile.changes
+    make top-eco ECO_CHANGES=eco/jacamar_gemm.changes
 
-``tile-eco-list`` times the recovered database at FF alone and writes
-``build/jg_tile/eco/hold_input.changes``, with a ``hold`` line for every
-register pin under the flow's hold margin (6 ps in the tile, 4 ps at the
-top), worst first. It is a proposal to edit, since one delay cell is not
-always the right amount. ``top-eco-list`` and ``top-eco`` do the same for
-the top.
+The ECO stage runs these steps:
 
-The ECO stage then runs these steps:
-
-- It times the input with its SPEF at the session's corners, which are SS
-  and FF in the tile and SS at the top, as in each level's final stage.
+- It times the input with its SPEF at the session's corners, SS and FF in
+  the tile and SS alone at the top, as in each level's final stage.
 - It removes fill and starts incremental global routing, which follows
   every edit from then on.
-- It applies the changes and legalizes with every unchanged cell locked, so
-  that only new and resized cells move. The free sites are filled again.
+- It applies the changes. A ``hold`` cell is placed at the centre of its
+  load pin, because the delay cells of run P10, left where the buffer
+  insertion put them, sat 10.8 um from their pins on average.
+- It legalizes with every unchanged cell locked, so that only new and
+  resized cells move, and fills the free sites again.
 - It destroys the wires of every net whose pins changed or moved. A resized
-  cell's nets are included when the new master's pin shapes differ. The Vt
-  swaps of run E1 kept theirs.
+  cell's nets are included when the new master's pin shapes differ.
 - It routes globally and in detail, extracts with the platform's rules and
   writes ``final.odb``, ``.def``, ``.v``, ``.spef``, the clock arrival and the
   GDS into ``build/<level>/eco/``.
 - It times the result, and a session of its own times FF hold again and
   lists the pins still under the margin in ``hold_final.changes``.
 
-The stage fails if detailed routing leaves a violation or an unrouted net.
-At the top this includes the two M4 spacing markers at the SRAM pins that
-the top's own routing left (run P8), so a top ECO stops there until they
-are cleared.
+The stage fails if detailed routing leaves an unrouted net or more
+violations than the level's routing stage left. The tile passes 0 and
+routes up to 64 passes. The top passes the count of markers in its routing
+stage's report and stops after 16 passes, so a top ECO adds no marker but
+may keep one that the routing stage left. Since the gap between the bank
+rows (run P13) the routing stage leaves none. Run P10 routed the 108 clock
+delay cells of the balance list on P9 this way.
 
 The router can stop on a pin without access point (DRT-1231) on a net that
 the ECO did not touch. The make rule then lists those pins from the log and
 runs the stage once more, with their nets routed again as well. The ECO runs
-on 4 threads throughout. In the tile it took 17 minutes, 15 of them in
-detailed routing, which passes over the whole block however small the
+on 4 threads in the tile and on the detailed router's 8 at the top. In the
+tile it took 17 minutes, 15 of them in detailed routing, which passes over the whole block however small the
 change. The router also reroutes some untouched nets, the clock trunks among
 them, so the clock arrival can move by a fraction of a picosecond.
 
@@ -236,3 +465,41 @@ tile's views, the top and the hand-off views follow from the ECO::
 The final stage extracts again and gives the same netlist, SPEF and timing
 as the ECO's own views. ``ECO_CHANGES`` alone serves only ``tile-eco`` and
 ``top-eco``.
+
+Known limits
+------------
+
+The tile signs off (T4, SIGNOFF PASS, rebuilt the same in the clean build
+P14). The top does not. Its last sign-off, P13 (commit 25b1443), passed 24
+checks and leaves these items open:
+
+=======================  ==============================================  =========
+item                     P13 at sign-off                                 limit
+=======================  ==============================================  =========
+setup, func SS           -72.5 ps, 290 endpoints, the east collector     0
+output setup, func SS    -32.1 ps at ``scan_out`` ports                  0
+hold, func FF            -17.6 ps, 78 endpoints                          0
+hold, shift SS           -49.9 ps, ``rst_n`` into the core reset         0
+                         synchronizer
+hold, shift FF           -36.2 ps, 93 endpoints                          0
+slew, SS                 38 pins, worst 490 ps                           320 ps
+=======================  ==============================================  =========
+
+Port skew (28.2 ps against 50 ps), clock pin slew (42.3 ps), DRC and
+routing pass in P13. The clean build P14 reads -48.0 ps of setup and
+-9.6 ps of hold at SS after recovery, and its first ECO round (see ECOs)
+had not finished when these notes were written.
+
+Other limits of the delivery:
+
+- The SRAMs have a typical Liberty view only, taken with a 10% derate at
+  every corner, and no layout. The top's power and drop figures rest on that
+  view and are estimates.
+- The hand-off port delays are measured at SS. Port hold at FF must be
+  judged with arrivals measured at FF.
+- The views of P11 have not been written as a set by ``make handoff``, and
+  ``make handoff-check`` has not been run on them as a whole.
+- Flat timing across both levels last ran on P13, and the scan flush and
+  our own clock report were not run on P11, P13 or P14.
+- The top is 94.5% RVT and 0.2% SLVT after recovery in P14 (the tile 100%
+  RVT), which meets the mix, but setup and hold are not yet met with it.

@@ -41,6 +41,9 @@ failed on it. The damaged inputs are written by the scripts in
    * - flat timing (``flat_timing.py``)
      - the top's SPEF without net ``_00000_``, which has 5 loads (``drop_spef_net.py``)
      - ``loaded drivers without parasitics: 1, first u_axil_regs.read_index\[2\]$_DFF_P_/QN`` in all four cases, exit 1
+   * - ECO hold list's swap list (``eco_hold_list.tcl`` with ``SWAP_LIST``)
+     - a list with ``swap_vt nosuchcell L``, on the routed tile of the clean build
+     - ``[ERROR FLW-0790] ...: nosuchcell is not a cell with a Vt flavour.``, exit 1
 
 The scan flush was also seen to fail on a cut SI pin (``--mode cut``: chain
 0 seen none), and the clock tree report and the first three checks on the

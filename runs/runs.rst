@@ -255,3 +255,36 @@ the sign-off figures of a routed level are in its record.
      - 
      - 
      - `Hand-off views standing alone <handoff_views.rst>`_
+   * - P12
+     - 5de5d31
+     - jacamar_gemm
+     - detailed routing, stopped
+     - -2.7 (global route)
+     - 
+     - -20.7
+     - 0
+     - 
+     - 
+     - `Top closure, fourth pass <top_closure_4.rst>`_
+   * - P13
+     - 25b1443
+     - jacamar_gemm
+     - GDS, sign-off
+     - -72.5 (sign-off)
+     - 
+     - -17.6 (func FF), -36.2 (shift FF, sign-off)
+     - 0
+     - 0
+     - 
+     - `Top closure, fourth pass <top_closure_4.rst>`_
+   * - P14
+     - f283688, 9831c21 from global route on
+     - jg_tile and jacamar_gemm, clean build
+     - tile: GDS and sign-off (SIGNOFF PASS, recorded, same layout as T4); top: recovered routed database, first ECO round started
+     - -48.0 (top, after recovery)
+     - -9,132.7
+     - -9.1 (top, global route)
+     - 0
+     - 0
+     - 
+     - `Top closure, fourth pass <top_closure_4.rst>`_
