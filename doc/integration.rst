@@ -501,5 +501,11 @@ Other limits of the delivery:
   ``make handoff-check`` has not been run on them as a whole.
 - Flat timing across both levels last ran on P13, and the scan flush and
   our own clock report were not run on P11, P13 or P14.
+- An ECO list names the instances of the build it was written on, and
+  P14 showed that the flow's repair can give another netlist on another
+  build host. A list kept from one build (such as
+  ``runs/p14_eco1.changes``) must therefore be written again by ``make
+  top-eco-list`` for any other build, or the ECO stage stops on the first
+  name it cannot find.
 - The top is 94.5% RVT and 0.2% SLVT after recovery in P14 (the tile 100%
   RVT), which meets the mix, but setup and hold are not yet met with it.
