@@ -487,8 +487,12 @@ slew, SS                 38 pins, worst 490 ps                           320 ps
 
 Port skew (28.2 ps against 50 ps), clock pin slew (42.3 ps), DRC and
 routing pass in P13. The clean build P14 reads -48.0 ps of setup and
--9.6 ps of hold at SS after recovery, and its first ECO round (see ECOs)
-had not finished when these notes were written.
+-9.6 ps of hold at SS after recovery. After its first ECO round (see ECOs)
+the sign-off's timing checks read setup met in every mode and corner
+(+2.6 ps), hold at -24.9 ps in func at FF (4 endpoints), -30.7 ps in shift
+at SS (``rst_n`` into the core reset synchronizer) and -24.9 ps in shift at
+FF (5), and 8 pins over the slew limit (worst 495 ps). The rest of its
+sign-off has not run.
 
 Other limits of the delivery:
 

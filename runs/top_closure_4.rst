@@ -204,10 +204,27 @@ of zero detector entry 2 (``u_zero_detect.g_entry[2].u_entry_gate.u_icg/ENA``),
 the path class of finding R3 in the design review.
 
 The ECO of this list (``make top-final TOP_ECO_CHANGES=...`` on 8 threads)
-was still in detailed routing when this record was written. Its first pass
-over the whole top took 33.5 minutes and left 3,001 violations, and its
-second pass had reached 30% with 2,395. On the earlier host, run P13's
-first ECO round (1,241 changes, 4 threads) had routed clean in 61 minutes
-and read -21.6 ps of setup at SS. The ECO's result, its sign-off and the
-further rounds are not part of this record.
+routed with no violation: its first pass over the whole top took 33.5
+minutes and left 3,001 violations, and the fourth pass ended with none.
+``signoff run signoff/jacamar_gemm.toml --only
+slack,electrical,clocks,corners,parasitics,sdc,constrained,exceptions`` on
+its final stage read:
 
+=========================  ============================================
+item (limit)               P14 after ECO round 1
+=========================  ============================================
+setup, every mode/corner   met, worst +2.6 ps
+hold, func FF              -24.9 ps, 4 endpoints
+                           (``u_distribute.issue_weight[6]`` and others)
+hold, func TT              -16.5 ps, 1 endpoint
+hold, shift SS             -30.7 ps, ``rst_n`` into the core reset
+                           synchronizer's first stage
+hold, shift FF             -24.9 ps, 5 endpoints
+slew, SS (320 ps)          8 pins over, worst 495 ps at
+                           ``u_result_collect.arm_data[89]`` D
+clocks, corners, SDC       pass
+=========================  ============================================
+
+The rest of the sign-off (DRC, LVS, power, IR, bench and the others) was
+not run on it before this record was written, and the hold and slew misses
+are for a second round.

@@ -21,8 +21,11 @@ while setup (-72.5 ps), hold (-36.2 ps in shift at FF), slew (38 pins) and
 the record stay open, each in `signoff/pending` and
 [runs/top_closure_4.rst](runs/top_closure_4.rst). Those last misses are
 for a scripted ECO on the routed database (`make top-eco-list`, `make
-top-eco`). P14, the clean build, is routed with no marker and its first
-ECO round is recorded in the same file. The RTL is frozen at commit
+top-eco`). P14, the clean build, is routed with no marker, and its first
+ECO round (617 changes, 86 minutes) meets setup in every mode and corner
+(+2.6 ps at sign-off's timing checks), with hold (-30.7 ps in shift at SS,
+10 endpoints in all) and 8 slew pins left for a second round; the rest of
+its sign-off has not run. The RTL is frozen at commit
 f2e410c (see the specification, section Floorplan).
 
 ## Targets and results
@@ -31,8 +34,8 @@ f2e410c (see the specification, section Floorplan).
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded with `--record` (`runs/signoff.csv` unchanged); rebuilt from an empty build folder in P14 with the same database, netlist, GDS and views as T4 | 6d1f275, T4; f283688, P14 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; slack, electrical and record open, each in `signoff/pending`; port skew 28.2 ps, clock pin slew 42.3 ps, DRC and routing clean | 25b1443, P13 |
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top -72.5 ps in func at SS (sign-off, 290 endpoints); P14 -48.0 ps in the flow after recovery, before its ECO | T4; P13 (sign-off); P14 (flow) |
-| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top -17.6 ps in func at FF (78 endpoints), -49.9 ps in shift at SS, -36.2 ps in shift at FF (93 endpoints) | T4; P13 (sign-off) |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top -72.5 ps in func at SS (sign-off, 290 endpoints); P14 after its first ECO round +2.6 ps in every mode and corner (sign-off timing checks only) | T4; P13 (sign-off); c236561, P14 ECO round 1 |
+| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top -17.6 ps in func at FF (78 endpoints), -49.9 ps in shift at SS, -36.2 ps in shift at FF (93 endpoints) in P13; P14 after its first ECO round -24.9 ps in func at FF (4), -30.7 ps in shift at SS (1), -24.9 ps in shift at FF (5) | T4; P13 (sign-off); c236561, P14 ECO round 1 |
 | window pick | one cycle | +142.6 ps in the flat timing of the routed levels at SS | c8d8e2d, P9 flat timing |
 | activation read to accumulator | at most 12 cycles | 10 cycles, the bench figure `read_to_accumulator_cycles` of `test=directed`, from `r_valid` at t0+13+W | 39dbcac, bench of runs/bench_resets.rst |
 | dense throughput | at least 0.95 of 64 C MACs a cycle | 250.50 MACs a cycle, 0.979 at C = 4 | f2e410c, `test=workload` |
