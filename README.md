@@ -23,8 +23,8 @@ the record stay open, each in `signoff/pending` and
 for a scripted ECO on the routed database (`make top-eco-list`, `make
 top-eco`). P14, the clean build, is routed with no marker, and its first
 ECO round (617 changes, 86 minutes) meets setup in every mode and corner
-(+2.6 ps at sign-off's timing checks), with hold (-30.7 ps in shift at SS,
-10 endpoints in all) and 8 slew pins left for a second round; the rest of
+(+2.6 ps at sign-off's timing checks), with hold (worst -30.7 ps in shift at SS,
+at most 5 endpoints a mode and corner) and 8 slew pins left for a second round; the rest of
 its sign-off has not run. The RTL is frozen at commit
 f2e410c (see the specification, section Floorplan).
 
