@@ -44,6 +44,10 @@ failed on it. The damaged inputs are written by the scripts in
    * - ECO hold list's swap list (``eco_hold_list.tcl`` with ``SWAP_LIST``)
      - a list with ``swap_vt nosuchcell L``, on the routed tile of the clean build
      - ``[ERROR FLW-0790] ...: nosuchcell is not a cell with a Vt flavour.``, exit 1
+   * - ECO hold list's port margin (``eco_hold_list.tcl`` with ``HOLD_LIST_PORT_CLOCKS``)
+     - ``HOLD_LIST_PORT_CLOCKS=nosuchclock``, on the routed tile of the clean build P14 at FF
+     - ``[ERROR FLW-0805] HOLD_LIST_PORT_CLOCKS names nosuchclock, which is no clock of this session.``, exit 1;
+       with ``clk`` the same session listed 392 endpoints, the tile's input-port paths on ``clk`` under 50 ps among them
 
 The scan flush was also seen to fail on a cut SI pin (``--mode cut``: chain
 0 seen none), and the clock tree report and the first three checks on the

@@ -39,20 +39,47 @@ report_stage $::env(STAGE)
 # margin, worst first: one, or with HOLD_CELL_DELAY as many as the shortfall
 # needs. Ports are listed as comments, since a port's own budget is fixed at
 # the level above.
+#
+# A path from an input port whose budget is on a clock in HOLD_LIST_PORT_CLOCKS
+# gets HOLD_LIST_PORT_MARGIN instead. Such a budget counts from the register
+# nearest the clock's mean arrival, and each session picks that register over
+# the registers that it clocks: in shift, where this session holds the SE pins
+# and sign-off holds scan_en, the two picked clk registers 48 ps apart at SS
+# and 32 ps at FF (run P14 after its first ECO round), so a reset port that the
+# list left at +17 ps read -30.7 ps at sign-off.
 set corner [lindex $::env(CORNERS) 0]
 set margin $::env(HOLD_LIST_MARGIN)
+set port_clocks [expr {[info exists ::env(HOLD_LIST_PORT_CLOCKS)] ? $::env(HOLD_LIST_PORT_CLOCKS) : {}}]
+set port_margin [expr {[llength $port_clocks] ? $::env(HOLD_LIST_PORT_MARGIN) : $margin}]
+foreach name $port_clocks {
+  if {[sta::find_clock $name] eq "NULL"} {
+    utl::error FLW 805 "HOLD_LIST_PORT_CLOCKS names $name, which is no clock of this session."
+  }
+}
 set cell_delay [expr {[info exists ::env(HOLD_CELL_DELAY)] ? $::env(HOLD_CELL_DELAY) : 0}]
 set stream [open $::env(OUTPUT) w]
 puts $stream "# hold endpoints under $margin ps at $corner, $parasitics"
+if {[llength $port_clocks]} {
+  puts $stream "# paths from input ports on [join $port_clocks {, }]: under $port_margin ps"
+}
 set count 0
 foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+                    -endpoint_path_count 1 -slack_max [expr {max($margin, $port_margin)}] -sort_by_slack] {
   set pin [$path_end pin]
   set slack [format "%.1f" [sta::time_sta_ui [$path_end slack]]]
+  set start [get_property $path_end startpoint]
+  set start_clock [get_property $path_end startpoint_clock]
+  set wanted $margin
+  if {[$start is_top_level_port] && $start_clock ne "" && [get_name $start_clock] in $port_clocks} {
+    set wanted $port_margin
+  }
+  if {$slack >= $wanted} {
+    continue
+  }
   if {[$pin is_top_level_port]} {
     puts $stream "# port [get_full_name $pin]  $slack ps"
   } else {
-    set cells [expr {$cell_delay > 0 ? int(ceil(($margin - $slack) / $cell_delay)) : 1}]
+    set cells [expr {$cell_delay > 0 ? int(ceil(($wanted - $slack) / $cell_delay)) : 1}]
     for {set cell 0} {$cell < max(1, $cells)} {incr cell} {
       puts $stream "hold [get_full_name $pin] $::env(HOLD_CELL)  # $slack ps"
     }

@@ -179,9 +179,11 @@ $(TOP)/9_recover.odb: $(TOP)/stamps/recover.hash | $(TOP)/8_route.odb
 # ECO
 # As the tile's, at SS alone, with FF hold in a session of its own before
 # and after. ECO_CHANGES gives the list to top-eco alone, TOP_ECO_CHANGES to
-# the final stage as well.
+# the final stage as well. The final stage reads the ECO of the committed
+# list, flow/top/eco.changes, which names instances of the build that it was
+# written on (make top-eco-list); TOP_ECO_CHANGES= leaves the ECO out.
 TOP_ECO := $(TOP)/eco
-TOP_ECO_CHANGES :=
+TOP_ECO_CHANGES := flow/top/eco.changes
 TOP_ECO_LIST := $(or $(TOP_ECO_CHANGES),$(ECO_CHANGES))
 TOP_ECO_INPUT := $(TOP)/9_recover.odb
 TOP_ECO_SPEF := $(TOP)/8_route.spef
@@ -218,9 +220,14 @@ $(TOP_ECO)/hold_shift_%.changes: private TOP_SDC := $(TOP_ECO)/shift_session.sdc
 $(filter $(TOP_ECO)/hold_shift_%,$(TOP_HOLD_LISTS)): $(TOP_ECO)/shift_session.sdc
 $(TOP_HOLD_LISTS): private TOP_REPORTS := $(TOP_ECO)/reports
 $(TOP_HOLD_LISTS): private TOP_LOGS := $(TOP_ECO)/logs
+# In shift, paths from the ports on clk get a margin of their own (see
+# eco_hold_list.tcl): their budget's reference register is picked by each
+# session, and the flow's and sign-off's picks lay up to 48 ps apart.
+TOP_HOLD_PORT_MARGIN := 50
+$(TOP_ECO)/hold_shift_%.changes: private HOLD_PORT := HOLD_LIST_PORT_CLOCKS=clk HOLD_LIST_PORT_MARGIN=$(TOP_HOLD_PORT_MARGIN)
 $(TOP_HOLD_LISTS): $(TOP_ECO)/hold_%.changes: $(TOP_ECO_INPUT) $(TOP_ECO)/setup_input.changes
 	mkdir -p $(TOP_ECO)/reports
-	SWAP_LIST=$(TOP_ECO)/setup_input.changes HOLD_CELL_DELAY=$(TOP_HOLD_CELL_DELAY_$(lastword $(subst _, ,$*))) \
+	$(HOLD_PORT) SWAP_LIST=$(TOP_ECO)/setup_input.changes HOLD_CELL_DELAY=$(TOP_HOLD_CELL_DELAY_$(lastword $(subst _, ,$*))) \
 	  $(call top-hold-list,$*,$(TOP_ECO_SPEF),$<,$@,$(lastword $(subst _, ,$*)))
 
 # The installed OpenROAD passes no rising edge through the kit's ICG with SE
