@@ -322,6 +322,7 @@ line                                         change
 ``swap_vt INST R|L|SL``                      the same cell in another threshold voltage
 ``buffer NET MASTER``                        a buffer after the net's driver
 ``buffer NET MASTER LOAD_PIN ...``           a buffer before the named loads of the net only
+``repeater NET MASTER X Y``                   a buffer that takes every load of the net, placed at (X, Y) um
 ``hold INST/PIN MASTER``                     a delay cell before one input pin, placed at that pin
 ``add INST MASTER PIN=NET ...``              a new cell, each of its signal pins on an existing net
 ``remove INST``                              the cell taken out, with any net left without pins
@@ -360,13 +361,28 @@ in an OpenROAD session of its own on the routed database and its SPEF:
   8 ps a cell at FF and 15 ps at SS. Ports are listed as comments, since
   their budgets are fixed at the level above. The shift sessions hold the
   registers' SE pins at 1 rather than ``scan_en``, as the hand-off shift
-  SDC does.
+  SDC does. In shift, a path from an input port whose budget is on ``clk``
+  gets a margin of 50 ps instead (``TOP_HOLD_PORT_MARGIN``). Such a budget
+  counts from the register nearest the clock's mean arrival, each session
+  picks that register among the registers it clocks, and after P14's first
+  round the flow's session and sign-off picked ``clk`` registers 48 ps apart
+  at SS and 32 ps at FF: ``rst_n`` into the core reset synchronizer read
+  +17.0 ps in the list's session and -30.7 ps at sign-off. The reset's path
+  has 1 ns in operation and half the shift period in test, so the delay
+  cells cost no setup.
 - ``eco/slew_input.changes`` (``eco_slew_list.tcl``) times the database at
   SS and lists the driver of every net with a pin over 290 ps, a margin
-  against the 320 ps limit. A driver that has a stronger size of its own
-  function and Vt flavour gets a ``resize`` to the next size up. Any other
-  driver, such as a hold cell or a cell at its largest size, gets a
-  ``buffer`` line with a ``BUFx4``.
+  against the 320 ps limit. A net whose loads' centre lies 60 um or more
+  from its driver gets a ``repeater`` with a ``BUFx4`` part way along: at
+  the free point nearest half way on either L from the driver to the
+  loads' centre, outside the hardened blocks and SRAMs (with a 2 um halo)
+  and the notch. A resize strengthens only the start of such a wire: in
+  P14's second round the driver of ``u_result_collect.arm_data[89]`` went
+  from ``BUFx6f`` to ``BUFx10``, 330 um from its load, and the load's slew
+  only from 495 ps to 484 ps. On a shorter net, a driver that has a
+  stronger size of its own function and Vt flavour gets a ``resize`` to the
+  next size up, and any other driver, such as a hold cell or a cell at its
+  largest size, a ``buffer`` line with a ``BUFx4``.
 
 ``flow/scripts/eco_merge.py`` merges them into ``eco/input.changes``: each
 cell is changed once (a resize and a swap of the same cell become a resize
@@ -455,12 +471,14 @@ DRC and LVS of the new layout, and the rest of sign-off, are judged by
 Handing off an ECO
 ~~~~~~~~~~~~~~~~~~
 
-The default flow never reads an ECO. ``TILE_ECO_CHANGES`` and
-``TOP_ECO_CHANGES`` give a level's change list and make its final stage read
-``eco/final.odb`` in place of the recovered database, so that the GDS, the
-tile's views, the top and the hand-off views follow from the ECO::
+``TILE_ECO_CHANGES`` and ``TOP_ECO_CHANGES`` give a level's change list
+and make its final stage read ``eco/final.odb`` in place of the recovered
+database, so that the GDS, the tile's views, the top and the hand-off
+views follow from the ECO. The tile reads none by default. The top reads
+``flow/top/eco.changes``, the committed list of P14's two rounds, and
+``TOP_ECO_CHANGES=`` leaves it out::
 
-    make handoff TILE_ECO_CHANGES=eco/jg_tile.changes TOP_ECO_CHANGES=eco/jacamar_gemm.changes
+    make handoff TILE_ECO_CHANGES=eco/jg_tile.changes
 
 The final stage extracts again and gives the same netlist, SPEF and timing
 as the ECO's own views. ``ECO_CHANGES`` alone serves only ``tile-eco`` and

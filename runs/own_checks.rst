@@ -48,6 +48,12 @@ failed on it. The damaged inputs are written by the scripts in
      - ``HOLD_LIST_PORT_CLOCKS=nosuchclock``, on the routed tile of the clean build P14 at FF
      - ``[ERROR FLW-0805] HOLD_LIST_PORT_CLOCKS names nosuchclock, which is no clock of this session.``, exit 1;
        with ``clk`` the same session listed 392 endpoints, the tile's input-port paths on ``clk`` under 50 ps among them
+   * - ECO stage's ``repeater`` line (``eco.tcl``)
+     - ``repeater _0001_ BUFx4_ASAP7_75t_R 9999 9999``, and the same line without its Y, on the routed tile of P14
+     - ``[ERROR FLW-0792] ... line 1: (9999, 9999) is outside the die`` and ``... line 1: repeater takes NET MASTER X Y``, exit 1 each
+   * - ECO list merge of a ``repeater`` line (``eco_merge.py``)
+     - ``repeater net1 BUFx4_ASAP7_75t_R 1.0`` (no Y)
+     - ``...:1: cannot merge 'repeater net1 BUFx4_ASAP7_75t_R 1.0'``, exit 1
 
 The scan flush was also seen to fail on a cut SI pin (``--mode cut``: chain
 0 seen none), and the clock tree report and the first three checks on the

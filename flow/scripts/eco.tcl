@@ -141,6 +141,21 @@ while {[gets $stream line] >= 0} {
       }
       set name ""
     }
+    repeater {
+      if {[llength $arguments] != 4 || ![string is double -strict [lindex $arguments 2]]
+          || ![string is double -strict [lindex $arguments 3]]} {
+        reject $number "repeater takes NET MASTER X Y"
+      }
+      find_signal_net $number [lindex $arguments 0]
+      find_buffer $number [lindex $arguments 1]
+      set die [$block getDieArea]
+      lassign [lrange $arguments 2 3] x y
+      if {$x < [ord::dbu_to_microns [$die xMin]] || $x > [ord::dbu_to_microns [$die xMax]]
+          || $y < [ord::dbu_to_microns [$die yMin]] || $y > [ord::dbu_to_microns [$die yMax]]} {
+        reject $number "($x, $y) is outside the die"
+      }
+      set name ""
+    }
     hold {
       if {[llength $arguments] != 2} {
         reject $number "hold takes INST/PIN DELAY_MASTER"
@@ -267,9 +282,13 @@ foreach edit $edits {
       }
       puts $log "$number $verb $name [$old getName] -> $master_name"
     }
-    buffer - hold {
+    buffer - hold - repeater {
       set master_name [lindex $arguments 1]
-      if {$verb eq "hold"} {
+      if {$verb eq "repeater"} {
+        # A repeater takes every load of its net and stands where the line
+        # puts it, part way along a wire that is too long for its driver.
+        set options [list -net [sta::find_net [lindex $arguments 0]] -location [lrange $arguments 2 3]]
+      } elseif {$verb eq "hold"} {
         # A hold cell stands beside its load pin: left where insert_buffer
         # put them, the 108 delay cells of run P10 sat 10.8 um from their
         # pins on average.

@@ -20,16 +20,21 @@ def merge(paths):
     resized = {}
     swapped = {}
     buffers = {}
+    repeaters = {}
     holds = {}
     for path in paths:
         # A pin takes the most delay cells that any one list gives it.
         list_holds = {}
         for _, number, words, line in read_changes(path):
             verb = words[0]
-            if verb not in ("resize", "swap_vt", "buffer", "hold") or len(words) != 3:
+            if verb not in ("resize", "swap_vt", "buffer", "hold", "repeater") \
+                    or len(words) != (5 if verb == "repeater" else 3):
                 sys.exit(f"{path}:{number}: cannot merge '{line}'")
             target = words[1]
-            if verb == "resize":
+            if verb == "repeater":
+                # A net takes one repeater, from the first list that places one.
+                repeaters.setdefault(target, line)
+            elif verb == "resize":
                 resized.setdefault(target, (words[2], line))
             elif verb == "swap_vt":
                 swapped.setdefault(target, (words[2], line))
@@ -40,7 +45,7 @@ def merge(paths):
         for pin, pin_lines in list_holds.items():
             if len(pin_lines) > len(holds.get(pin, [])):
                 holds[pin] = pin_lines
-    lines = list(buffers.values()) + [line for pin_lines in holds.values() for line in pin_lines]
+    lines = list(buffers.values()) + list(repeaters.values()) + [line for pin_lines in holds.values() for line in pin_lines]
 
     # A cell that is resized and swapped takes the new size in the new flavour.
     merged = []
@@ -57,7 +62,7 @@ def merge(paths):
     return merged + lines
 
 
-MADE = re.compile(r"^(\d+) (hold|buffer) (\S+) \(\S+\) between (\S+) and (\S+)$")
+MADE = re.compile(r"^(\d+) (hold|buffer|repeater) (\S+) \(\S+\) between (\S+) and (\S+)$")
 
 
 def made_objects(log_path):
@@ -83,11 +88,15 @@ def extend(base_path, made, changes):
         words = line.split("#", 1)[0].split()
         if words and words[0] in ("resize", "swap_vt"):
             changed[words[1]] = index
-        elif words and words[0] not in ("buffer", "hold"):
+        elif words and words[0] not in ("buffer", "hold", "repeater"):
             sys.exit(f"{base_path}:{index + 1}: cannot extend '{line}'")
     appended = []
     for line in changes:
         words = line.split("#", 1)[0].split()
+        if words[0] == "repeater":
+            # A repeater is a new cell on the net it names, whichever round made the net.
+            appended.append(line)
+            continue
         verb, target, value = words
         if target.startswith("eco_") or target.split("/")[0].startswith("eco_"):
             # A cell or net of the earlier round: its line takes the new master.

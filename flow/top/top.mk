@@ -238,14 +238,16 @@ $(TOP_ECO)/shift_session.sdc: constraints/jacamar_gemm_shift.sdc
 	sed 's/^set_case_analysis 1 \[get_ports scan_en\]$$/set_case_analysis 1 [get_pins -of_objects [all_registers] -filter {lib_pin_name == SE}]/' $< > $@
 	grep -q 'lib_pin_name == SE' $@
 
-# The drivers of nets over the slew target at SS, by resize or buffer.
+# The drivers of nets over the slew target at SS, by resize or buffer, and
+# the long ones by a repeater part way along (see eco_slew_list.tcl).
 TOP_SLEW_TARGET := 290
+TOP_REPEATER_DISTANCE := 60
 top-eco-list: $(TOP_ECO)/slew_input.changes
 $(TOP_ECO)/slew_input.changes: private TOP_REPORTS := $(TOP_ECO)/reports
 $(TOP_ECO)/slew_input.changes: private TOP_LOGS := $(TOP_ECO)/logs
 $(TOP_ECO)/slew_input.changes: $(TOP_ECO_INPUT)
 	mkdir -p $(TOP_ECO)/reports
-	STAGE=slew_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SLEW_TARGET=$(TOP_SLEW_TARGET) \
+	STAGE=slew_input SPEF=$(TOP_ECO_SPEF) CLOCK_TREE_BUILT=1 SLEW_TARGET=$(TOP_SLEW_TARGET) REPEATER_DISTANCE=$(TOP_REPEATER_DISTANCE) \
 	  SLEW_BUFFER=BUFx4_ASAP7_75t_R $(call top-openroad,eco_slew_input,$(FLOW_SCRIPTS)/eco_slew_list.tcl,$<,$@,ss)
 
 # The data cells of paths under the setup target at SS, one threshold down
