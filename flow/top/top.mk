@@ -267,8 +267,11 @@ $(TOP_ECO)/setup_input.changes: $(TOP_ECO_INPUT)
 # ECO's list, TOP_ECO_BASE, line for line, so that the whole list is applied
 # to the recovered database again.
 TOP_ECO_BASE :=
+# flow/top/eco_flat.changes holds the changes that the flat timing of both
+# levels asked for, written by hand with their paths.
+TOP_ECO_FLAT := flow/top/eco_flat.changes
 top-eco-list: $(TOP_ECO)/input.changes
-$(TOP_ECO)/input.changes: $(TOP_HOLD_LISTS) $(foreach list,slew setup,$(TOP_ECO)/$(list)_input.changes)
+$(TOP_ECO)/input.changes: $(TOP_HOLD_LISTS) $(foreach list,slew setup,$(TOP_ECO)/$(list)_input.changes) $(TOP_ECO_FLAT)
 	$(PYTHON) $(FLOW_SCRIPTS)/eco_merge.py $^ --out $@ \
 	  $(if $(TOP_ECO_BASE),--base $(TOP_ECO_BASE) --made $(TOP_ECO)/reports/eco_changes.txt)
 
