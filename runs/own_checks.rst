@@ -54,6 +54,9 @@ failed on it. The damaged inputs are written by the scripts in
    * - ECO list merge of a ``repeater`` line (``eco_merge.py``)
      - ``repeater net1 BUFx4_ASAP7_75t_R 1.0`` (no Y)
      - ``...:1: cannot merge 'repeater net1 BUFx4_ASAP7_75t_R 1.0'``, exit 1
+   * - ECO list merge's ``--once`` (``eco_merge.py``)
+     - ``--once`` naming a list that is not among the merged lists
+     - ``--once /tmp/o2.changes is not among the lists``, exit 1
 
 The scan flush was also seen to fail on a cut SI pin (``--mode cut``: chain
 0 seen none), and the clock tree report and the first three checks on the

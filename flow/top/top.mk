@@ -273,7 +273,7 @@ TOP_ECO_FLAT := flow/top/eco_flat.changes
 top-eco-list: $(TOP_ECO)/input.changes
 $(TOP_ECO)/input.changes: $(TOP_HOLD_LISTS) $(foreach list,slew setup,$(TOP_ECO)/$(list)_input.changes) $(TOP_ECO_FLAT)
 	$(PYTHON) $(FLOW_SCRIPTS)/eco_merge.py $^ --out $@ \
-	  $(if $(TOP_ECO_BASE),--base $(TOP_ECO_BASE) --made $(TOP_ECO)/reports/eco_changes.txt)
+	  $(if $(TOP_ECO_BASE),--base $(TOP_ECO_BASE) --made $(TOP_ECO)/reports/eco_changes.txt --once $(TOP_ECO_FLAT))
 
 $(eval $(call stamp-rule,$(TOP)/stamps/eco.hash,$(TOP_ECO_INPUT) $(TOP_ECO_LIST) $(FLOW_SCRIPTS)/eco.tcl \
   $(TOP_COMMON),TOP_ECO_SPEF TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS FILL_CELLS))
