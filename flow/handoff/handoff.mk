@@ -45,6 +45,10 @@ $(HANDOFF)/jg_tile_%.sdc: constraints/jg_tile_%.sdc $(TILE)/final.odb $(FLOW_SCR
 $(HANDOFF)/jacamar_gemm.gds: $(TOP)/final.gds
 	mkdir -p $(HANDOFF) && cp $< $@
 
+# The levels' netlists and SPEF are reached here through pattern rules, and
+# make deleted them once as intermediate files after a run with -o: keep them.
+.SECONDARY: $(TOP)/final.v $(TOP)/final.spef $(TILE)/final.v $(TILE)/final.spef
+
 $(HANDOFF)/jacamar_gemm.%: $(TOP)/final.%
 	mkdir -p $(HANDOFF) && cp $< $@
 
