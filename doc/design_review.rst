@@ -49,7 +49,7 @@ plan and the requirements added the cases C1 to C3.
      - The rule is dropped. The zero detector and the crossbar sit behind
        the SRAM outputs within a budget of 240 ps derated clock-to-output
        plus logic and wire.
-     - Open at the routed top. At placement the paths from the SRAM
+     - Met at the routed top (see the end of this entry). At placement the paths from the SRAM
        outputs met (zero detector +11.5 ps, crossbar +409.1 ps, run P6,
        SRAMs clocked 80 ps early), and ``test=directed`` shows the
        latency. In P11's sign-off the four zero-detector entry clock gates
@@ -59,7 +59,9 @@ plan and the requirements added the cases C1 to C3.
        bank output into the crossbar. On the recovered database of the
        clean build P14 the worst setup path at SS, -47.5 ps, still ends at
        the enable of zero detector entry 2's gate; the first ECO round's
-       list takes the cells of those paths down a threshold.
+       list takes the cells of those paths down a threshold. Met at the
+       routed top in P14 after its fourth ECO round (commit 701e9d4):
+       setup +5.8 ps in func at SS, SIGNOFF PASS.
    * - R4
      - A window carried only positions, so the last window of a dense group
        took its activations and bank addresses from the next group, whose

@@ -5,10 +5,11 @@ Jacamar-GEMM is delivered as one hardened macro, ``jacamar_gemm``, that the
 NPU places four times. The macro is L-shaped. Its north-east quarter is left
 to the NPU's shared DMA engine and holds no cell, wire, pin or strap of ours.
 
-The macro is not signed off yet. The figures below come from the last
-complete runs, T4 for the tile and P11 or P13 for the top, and each figure
-names its run. Every top figure will be replaced by the figures of the run
-that signs off.
+Both levels are signed off: the tile in run T4 and the macro in run P14
+after its fourth ECO round (commit 701e9d4), each with SIGNOFF PASS and
+recorded. The figures below name their run. Those of the macro marked P11
+are from an earlier, unsigned run and have not been measured again on P14,
+except where P14 is named.
 
 Views
 -----
@@ -78,28 +79,25 @@ either fails:
   reports the worst setup and hold slack at SS but does not fail on a
   negative slack.
 
-Run H2 wrote the SDCs of runs P11 and T4 with the shift change above and ran
-the SDC check's four sessions at SS:
+``make handoff`` wrote every view from run P14 after its fourth ECO round
+and from T4, and ``make handoff-check`` passed on them (HANDOFF CHECK
+PASS, LEF NOTCH PASS). The SDC check's four sessions at SS read:
 
 =============  =====  =============  ========  =======
 level          mode   unconstrained  setup ps  hold ps
 =============  =====  =============  ========  =======
 jg_tile        func   0              +26.1     +19.9
 jg_tile        shift  0              +8,713.3  +19.9
-jacamar_gemm   func   0              -275.2    -1.4
-jacamar_gemm   shift  0              +3,161.9  -2.0
+jacamar_gemm   func   0              +5.3      +15.5
+jacamar_gemm   shift  0              +2,979.4  +12.3
 =============  =====  =============  ========  =======
 
-Before the change the shift sessions had 2,048 (tile) and 28,385 (top)
-unconstrained endpoints. The tile's shift setup is now set by the new
-``scan_en`` paths into the clock gates. With those paths left out, the tile
-reads +9,026.1 and +19.9 ps, the figures of T4's sign-off. The top's -2.0 ps
-is on scan hops such as ``u_bank_xbar.g_slot[1].weight_q[243]`` to
-``u_distribute.bend_weight[738]/SI``, which sit behind clock gates, so the
-check did not time them before.
-
-Not checked in H2: the TT and FF corners, the LEF and Liberty views, which
-were not written again from P11, and ``make handoff-check`` as a whole.
+The shift SDC holds the registers' SE pins at 1 rather than ``scan_en``:
+with ``scan_en`` held, OpenSTA passes no rising edge through the kit's
+clock gate, and an earlier run of the check (H2, on P11) found 2,048 (tile)
+and 28,385 (top) unconstrained endpoints before the change. The tile's
+shift setup is set by the ``scan_en`` paths into the clock gates. The
+check reports the worst slack at SS and does not judge TT or FF.
 
 Pins and layers
 ---------------
@@ -123,9 +121,9 @@ obstructions a layer (32 in all) and no pin in the notch.
 ``scripts/check_lef_notch.py`` parses the LEF and fails on every pin or
 obstruction shape that overlaps the notch (half the width and half the
 height given by SIZE, from the north-east corner) and on any statement it
-cannot read. It passed on the LEF of run P8 (run H1), with 0 shapes in the
-notch against 16 before the cut. The LEF of P11 has not been written and
-checked yet.
+cannot read. It passed on the LEF of P14 after its fourth ECO round (850
+shapes, none in the notch), and before on the LEF of run P8 (run H1), with
+0 shapes in the notch against 16 before the cut.
 
 Clocks
 ------
@@ -151,11 +149,11 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The arrival at a register is the mean of the early and late arrival of its
-active edge, so the 5% derates do not count as skew. We measured it in one
-OpenROAD session a corner on the routed databases and SPEF, with the func
-SDC, because with several corners in one session the generated clock takes
-the slow corner's source latency at the fast corner too. Figures are
-min / mean / max in ps.
+active edge, so the 5% derates do not count as skew. ``make clock-report``
+measures it in one OpenROAD session a corner on the routed databases and
+SPEF, with the flow SDC, because with several corners in one session the
+generated clock takes the slow corner's source latency at the fast corner
+too. Figures are min / mean / max in ps.
 
 The tile, run T4, 1,450 registers:
 
@@ -167,25 +165,24 @@ TT      154.7 / 159.5 / 172.6
 FF      116.8 / 121.0 / 132.3
 ======  ===========================
 
-The macro, run P11, with the tile's Liberty views of T4 and the SRAMs'
-typical view at every corner:
+The macro, run P14 after its fourth ECO round, with the tile's Liberty
+views of T4 and the SRAMs' typical view at every corner (SS and FF from
+``make clock-report``, TT from a session of the same script at TT alone):
 
 =======================  =====  =====================  =====================  =====================
 sinks                    count  SS                     TT                     FF
 =======================  =====  =====================  =====================  =====================
-``clk`` registers        5,847  450.9 / 520.1 / 701.8  333.8 / 392.8 / 555.4  266.7 / 320.1 / 471.4
-``cfg_clk`` registers    157    427.1 / 436.8 / 449.8  316.0 / 322.7 / 332.8  252.4 / 258.5 / 267.8
-tile ``clk`` pins        8      256.7 / 280.5 / 303.4  187.9 / 212.4 / 234.9  150.3 / 174.3 / 196.3
+``clk`` registers        5,847  465.9 / 526.0 / 639.8  345.2 / 397.8 / 502.0  273.9 / 324.6 / 422.6
+``cfg_clk`` registers    156    452.3 / 460.3 / 477.7  330.7 / 337.4 / 349.0  262.2 / 268.3 / 277.1
+tile ``clk`` pins        8      254.7 / 300.8 / 346.6  187.2 / 230.6 / 273.0  149.7 / 191.0 / 230.9
 =======================  =====  =====================  =====================  =====================
 
 The register counts are the top's own. A tile pin is balanced to arrive
 early by the tile's own insertion delay (229.2 ps at SS), so that the
-tile's registers line up with the top's.
-The means equal the clock arrivals of P11's sign-off. The latest registers
-(about 700 ps at SS) are the collector's, behind the east register tree,
-which also sets P11's port skew of 130.8 ps. P11 is not signed off and its
-tree is being reworked, so these figures will be replaced by the final
-run's.
+tile's registers line up with the top's. The latest registers (about
+640 ps at SS) are the collector's, behind the east register tree, whose
+paths into it are timed with that skew. The sign-off's port skew and clock
+checks pass on this run.
 
 Resets
 ------
@@ -217,7 +214,8 @@ and the first AXI4-Lite read six, because the slave raises
 ``test=reset_length`` and ``test=resets`` run every reset at exactly 8
 cycles, alone, together and mid-traffic, with releases stepped across the
 ``clk`` and ``cfg_clk`` edges. Both passed in the bench and gate-level
-checks of P11's sign-off, on the synthesized and the final netlists.
+checks of the macro's sign-off (P14 after its fourth ECO round), on the
+synthesized and the final netlists.
 
 With ``test_mode`` at 1 the resets bypass their synchronizers and reach the
 registers straight from the pins. In the func SDC both reset ports are
@@ -233,7 +231,7 @@ flops are ``SDFH`` cells with QN only, so the data inverts at each flop.
 level        chains  length                                           run
 ===========  ======  ===============================================  ===
 ``jg_tile``  4       362, 363, 362 and 363 flops (1,450)              T4
-top          32      tile chain plus 187 top flops (188 in chain 28)  P11
+top          32      tile chain plus 187 top flops (188 in chain 28)  P14
 ===========  ======  ===============================================  ===
 
 Chain ``i`` of the macro runs from ``scan_in[i]`` through chain ``i mod 4``
@@ -241,9 +239,9 @@ of tile ``i div 4``, then through a band of the top's own flops to
 ``scan_out[i]``. A chain therefore holds 549 or 550 flops, and the macro
 17,585 scan flops. A ``DLLx1`` lock-up latch (``scan_lockup_*``) stands
 wherever a chain passes from the ``cfg_clk`` branch to the ``clk`` branch.
-P11 has 15 of them, on chains 3 to 14, 19, 30 and 31. The scan flush last
-shifted all 32 chains in 678 cycles on the netlist of P8, and has not been
-run on P11.
+P14 has 14 of them, on chains 4 to 10, 12 to 15, 19, 30 and 31. The scan
+flush (``make scan-flush``) shifted all 32 chains of P14's final netlist,
+after its fourth ECO round, in 678 cycles, and the tile's 4 chains in 491.
 
 In shift ``scan_en`` and ``test_mode`` are held at 1, ``clk`` runs at
 10 ns, and ``cfg_clk`` is ``clk`` itself through the open gate. Every
@@ -277,10 +275,10 @@ without cell delays, so glitch power is left out.
 item                                   run    power (mW)
 =====================================  =====  ==========
 ``jg_tile``                            T4     6.671
-macro in all                           P11    113.6
-of which the 8 tiles at 6.671 each     P11    53.4
-of which the 6 SRAMs                   P11    42.2
-of which the top's standard cells      P11    18.1
+macro in all                           P14    113.6
+of which the 8 tiles at 6.671 each     P14    53.4
+of which the 6 SRAMs                   P14    42.2
+of which the top's standard cells      P14    18.0
 =====================================  =====  ==========
 
 The SRAMs count at their Liberty power (18.2 mW) plus the specification's
@@ -292,10 +290,10 @@ The static drop limit of 3% a rail is split into 0.5% inside a tile and 2.5%
 at the top, because the drops add. The analysis runs at 0.70 V.
 
 ====  =====================  =============================  ==============
-rail  tile, T4 (share 0.5%)  top, P11 (share 2.5%)          sum (limit 3%)
+rail  tile, T4 (share 0.5%)  top, P14 (share 2.5%)          sum (limit 3%)
 ====  =====================  =============================  ==============
-VDD   0.098% (0.68 mV)       2.455% (17.2 mV, ``u_tile5``)  2.553%
-VSS   0.092% (0.64 mV)       2.342% (16.4 mV, ``u_abuf0``)  2.434%
+VDD   0.098% (0.68 mV)       2.444% (17.1 mV)               2.542%
+VSS   0.092% (0.64 mV)       2.340% (16.4 mV)               2.432%
 ====  =====================  =============================  ==============
 
 The sums are from ``scripts/ir_sum.py`` on the two sign-off reports, which
@@ -384,6 +382,11 @@ in an OpenROAD session of its own on the routed database and its SPEF:
   next size up, and any other driver, such as a hold cell or a cell at its
   largest size, a ``buffer`` line with a ``BUFx4``.
 
+- ``flow/top/eco_flat.changes`` is written by hand from the flat timing of
+  both levels (``make flat-timing``), whose paths through the tiles the
+  list sessions, timing each tile by its Liberty view, don't see. Each
+  change names the path that asked for it.
+
 ``flow/scripts/eco_merge.py`` merges them into ``eco/input.changes``: each
 cell is changed once (a resize and a swap of the same cell become a resize
 to the new size in the new flavour), and a pin takes the most delay cells
@@ -399,7 +402,8 @@ on the line that made it, found through the earlier ECO's change log
 adds carry their line number. The result is one list that the ECO applies
 to the recovered database in a single pass, so the final layout comes from
 one committed list and the recovered database, however many rounds made
-the list.
+the list. The hand-written list is merged with ``--once``: a line of it that
+the earlier list holds already is not added again.
 
 Running an ECO
 ~~~~~~~~~~~~~~
@@ -487,30 +491,21 @@ as the ECO's own views. ``ECO_CHANGES`` alone serves only ``tile-eco`` and
 Known limits
 ------------
 
-The tile signs off (T4, SIGNOFF PASS, rebuilt the same in the clean build
-P14). The top does not. Its last sign-off, P13 (commit 25b1443), passed 24
-checks and leaves these items open:
+Both levels sign off: the tile in T4 (rebuilt the same in the clean build
+P14) and the macro in P14 after its fourth ECO round (commit 701e9d4, 30
+checks passed). The sign-off's timing figures of the macro:
 
 =======================  ==============================================  =========
-item                     P13 at sign-off                                 limit
+item                     P14 after ECO round 4, sign-off                 limit
 =======================  ==============================================  =========
-setup, func SS           -72.5 ps, 290 endpoints, the east collector     0
-output setup, func SS    -32.1 ps at ``scan_out`` ports                  0
-hold, func FF            -17.6 ps, 78 endpoints                          0
-hold, shift SS           -49.9 ps, ``rst_n`` into the core reset         0
-                         synchronizer
-hold, shift FF           -36.2 ps, 93 endpoints                          0
-slew, SS                 38 pins, worst 490 ps                           320 ps
+setup, func SS           +5.8 ps                                         0
+hold, FF (both modes)    +4.0 ps                                         0
+slew                     met at every mode and corner                    320 ps
 =======================  ==============================================  =========
 
-Port skew (28.2 ps against 50 ps), clock pin slew (42.3 ps), DRC and
-routing pass in P13. The clean build P14 reads -48.0 ps of setup and
--9.6 ps of hold at SS after recovery. After its first ECO round (see ECOs)
-the sign-off's timing checks read setup met in every mode and corner
-(+2.6 ps), hold at -24.9 ps in func at FF (4 endpoints), -30.7 ps in shift
-at SS (``rst_n`` into the core reset synchronizer) and -24.9 ps in shift at
-FF (5), and 8 pins over the slew limit (worst 495 ps). The rest of its
-sign-off has not run.
+That sign-off ran on the clean build P14 taken on by four ECO rounds in
+the same build folder; ``make signoff`` from a clean checkout and
+``signoff run --release`` have not run since.
 
 Other limits of the delivery:
 
@@ -519,15 +514,20 @@ Other limits of the delivery:
   view and are estimates.
 - The hand-off port delays are measured at SS. Port hold at FF must be
   judged with arrivals measured at FF.
-- The views of P11 have not been written as a set by ``make handoff``, and
-  ``make handoff-check`` has not been run on them as a whole.
-- Flat timing across both levels last ran on P13, and the scan flush and
-  our own clock report were not run on P11, P13 or P14.
+- Flat timing across both levels (``make flat-timing``) on P14 after its
+  fourth ECO round meets func SS setup (+14.3 ps), func FF hold (+4.0 ps)
+  and shift SS hold (+12.3 ps), and misses shift FF hold by 1.1 ps on one
+  path: from ``u_tile7``'s last scan flop into
+  ``u_distribute.issue_weight[755]/SI``, which is 4 to 6 ps worse flat
+  than through the tile's view. The line that mends it is in
+  ``flow/top/eco_flat.changes`` for the next ECO round; the ECO of that
+  round has not run.
 - An ECO list names the instances of the build it was written on, and
   P14 showed that the flow's repair can give another netlist on another
-  build host. A list kept from one build (such as
-  ``runs/p14_eco1.changes``) must therefore be written again by ``make
-  top-eco-list`` for any other build, or the ECO stage stops on the first
-  name it cannot find.
-- The top is 94.5% RVT and 0.2% SLVT after recovery in P14 (the tile 100%
-  RVT), which meets the mix, but setup and hold are not yet met with it.
+  build host. The committed ``flow/top/eco.changes`` is P14's, and ``make
+  top-final`` on a build whose netlist differs stops at the first name the
+  ECO stage cannot find. The list must then be written again by ``make
+  top-eco-list`` on that build, in rounds as in P14.
+- The top is 93.65% RVT and 0.23% SLVT on its final database in P14 after
+  its fourth ECO round (the tile 100% RVT), with setup and hold met at
+  sign-off.

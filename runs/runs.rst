@@ -288,3 +288,36 @@ the sign-off figures of a routed level are in its record.
      - 0
      - 
      - `Top closure, fourth pass <top_closure_4.rst>`_
+   * - P14 E2
+     - b5a9edc
+     - jacamar_gemm, ECO round 2 of P14
+     - GDS, sign-off (28 checks passed; slew open)
+     - +5.1 (sign-off, func SS)
+     - 0
+     - +3.8 (sign-off)
+     - 
+     - 0
+     - 4,866.3
+     - `Top closure, fifth pass <top_closure_5.rst>`_
+   * - P14 E3
+     - a1c6faa
+     - jacamar_gemm, ECO round 3 of P14
+     - GDS, sign-off's timing checks (slew met; stopped after them)
+     - -10.5 (sign-off, func SS, 3 endpoints)
+     - -19.9
+     - 
+     - 
+     - 0
+     - 
+     - `Top closure, fifth pass <top_closure_5.rst>`_
+   * - P14 E4
+     - 701e9d4
+     - jacamar_gemm, ECO round 4 of P14
+     - GDS, sign-off (SIGNOFF PASS, recorded)
+     - +5.8 (sign-off, func SS)
+     - 0
+     - +4.0 (sign-off)
+     - 
+     - 0
+     - 4,868.8
+     - `Top closure, fifth pass <top_closure_5.rst>`_

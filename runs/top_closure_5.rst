@@ -112,3 +112,102 @@ ECO round 3 (commits c000fef, a1c6faa)
   one on the ``w_data[23]`` port path.
 
 The cumulative list has 699 lines.
+
+The ECO of the 699 lines routed with no violation in 77 minutes.
+``signoff run`` on it was stopped once its timing checks had read:
+
+=========================  ==============================================
+item                       P14 after ECO round 3, sign-off
+=========================  ==============================================
+slew, every mode/corner    met (13 of 13 items)
+setup, func SS             -10.5 ps, 3 endpoints (-19.9 ps in all),
+                           ``u_result_collect.result_shift[4]`` to
+                           ``arm_data[73]`` D
+=========================  ==============================================
+
+The failing path passes through no repeater: ``_20482_`` (``AO22x1``)
+drives 14.4 fF at 231 ps, then ``_20483_`` and ``place5061``. Round 3's
+reroute of the whole top changed its wires, and round 2 had left it
++5.1 ps. ``make handoff`` and ``make handoff-check`` ran on this round's
+views and passed (top func setup -10.5 ps there too, no unconstrained
+endpoint, notch clear). The flat timing of this round did not run: a
+``make handoff`` with ``-o`` had deleted the levels' netlists and SPEF as
+intermediate files (fixed by ``.SECONDARY`` in ``flow/handoff/handoff.mk``)
+before ``make checks`` reached it.
+
+ECO round 4 (commit 701e9d4)
+----------------------------
+
+The lists on round 3's result: setup 34 cells one threshold down on seven
+``u_result_collect.arm_data`` paths under 5 ps (worst -10.5 ps; none left
+after one pass in the session), hold 9 cells at FF, slew one repeater
+(``u_result_collect.landing_data[107]``, 299.6 ps). The hand-written flat
+list's 17 lines were in the list already and were not added again
+(``eco_merge.py --once``). The cumulative list holds 310 threshold swaps, 38 resizes, 19 buffers, 14
+repeaters and 359 delay cells on 293 pins.
+The ECO routed with no violation in 81 minutes on 8 threads.
+
+``signoff run signoff/jacamar_gemm.toml --record -j 10`` on its final
+stage (45 minutes, DRC 2,578 s of it), with the pending rows of slack,
+electrical and record taken out first::
+
+    PASS  electrical   13 of 13 items passed, 149 s
+    PASS  slack        36 of 36 items passed, 152 s
+    PASS  clocks       16 of 16 items passed, 508 s
+    PASS  lvs          7 of 7 items passed, 706 s
+    PASS  drc          3 of 3 items passed, 2578 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jacamar_gemm: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+=========================  ==============================================
+item                       P14 after ECO round 4, sign-off
+=========================  ==============================================
+setup, func SS / TT / FF   +5.8 / +115.2 / +175.2 ps
+setup, shift SS            +4,531.2 ps
+hold, func SS / TT / FF    +15.5 / +8.1 / +4.0 ps
+hold, shift SS / TT / FF   +12.3 / +8.1 / +4.0 ps
+slew, capacitance          met at every mode and corner
+port skew                  112.5 ps (the check passes)
+IR drop                    2.444% (VDD) and 2.340% (VSS) at the top;
+                           with the tile 2.542% and 2.432%
+                           (``make ir-sum``: IR SUM PASS)
+power, dense workload      113.6 mW (leakage 0.79 mW)
+standard-cell area         4,868.8 um2
+=========================  ==============================================
+
+Own checks on this result (``make -k checks``, ``make handoff``, ``make
+handoff-check``):
+
+=========================  ==============================================
+check                      result
+=========================  ==============================================
+scan flush                 PASS, top 32 of 32 chains in 678 cycles, tile
+                           4 of 4 in 491
+Vt mix, routed             top 90.76% RVT, 6.87% LVT, 2.37% SLVT
+                           before recovery; leakage 19.80 uW at TT,
+                           182.5 uW at SS
+Vt mix, final              top 93.65% RVT, 6.11% LVT, 0.23% SLVT;
+                           leakage 12.14 uW at TT, 135.2 uW at SS; tile
+                           100% RVT, 1.740 uW at TT (1.765 uW before
+                           recovery)
+clock report               PASS at both levels (figures in the
+                           integration notes, section Clocks)
+flat timing                FAIL: shift FF hold -1.1 ps, one path from
+                           ``u_tile7``'s last scan flop into
+                           ``u_distribute.issue_weight[755]/SI``; func SS
+                           setup +14.3 ps, func FF hold +4.0 ps, shift SS
+                           hold +12.3 ps; window pick loop +160.9 ps at
+                           SS
+hand-off check             PASS: notch clear, no unconstrained endpoint,
+                           top func +5.3 / +15.5 ps at SS
+reset check, floorplan     PASS, 0 faults
+=========================  ==============================================
+
+The flat miss is the same kind as round 3's at ``u_tile6``: a tile's
+scan-out into a top flop's SI, 4 to 6 ps worse flat than through the
+tile's view. Its delay cell is in ``flow/top/eco_flat.changes`` for a fifth
+round, not yet run.
+
+This sign-off is of the clean build P14 (empty build folder at f283688)
+taken on by four ECO rounds in the same build folder. ``make signoff``
+from a clean checkout has not run since, nor ``signoff run --release``.

@@ -8,47 +8,43 @@ every K position at which both tokens are zero. It is built for ASAP7 at
 crossbar, the register file and six SRAMs, and eight hardened `jg_tile`
 copies hold the 256 multipliers. Peak throughput is 256 MACs a cycle.
 
-![Routed top, run P10 (P9 with 108 clock delay cells by ECO)](runs/top_final.png)
+![Routed top, run P14 after its fourth ECO round (signed off)](runs/top_final.png)
 
-The design is **not signed off**. The tile has SIGNOFF PASS (run T4,
-recorded), and the clean build P14 rebuilt it from an empty build folder
-with the same database, netlist, GDS and views, and signed it off again
-(SIGNOFF PASS, 28 checks, with `--record`, which left `runs/signoff.csv`
-unchanged). The top's latest sign-off is P13 (commit 25b1443): SIGNOFF
-FAIL with 24 checks passed. Its tree now meets the port skew (28.2 ps
-against 50 ps), the clock pin slew and DRC, and routing leaves no marker,
-while setup (-72.5 ps), hold (-36.2 ps in shift at FF), slew (38 pins) and
-the record stay open, each in `signoff/pending` and
-[runs/top_closure_4.rst](runs/top_closure_4.rst). Those last misses are
-for a scripted ECO on the routed database (`make top-eco-list`, `make
-top-eco`). P14, the clean build, is routed with no marker, and its first
-ECO round (617 changes, 86 minutes) meets setup in every mode and corner
-(+2.6 ps at sign-off's timing checks), with hold (worst -30.7 ps in shift at SS,
-at most 5 endpoints a mode and corner) and 8 slew pins left for a second round; the rest of
-its sign-off has not run. The RTL is frozen at commit
-f2e410c (see the specification, section Floorplan).
+Both levels have **SIGNOFF PASS**, each recorded in `runs/signoff.csv`:
+the tile in run T4 (rebuilt the same from an empty build folder in the
+clean build P14 and signed off again), and the top in run P14 after its
+fourth ECO round (commit 701e9d4; 30 checks passed, DRC and LVS among
+them). The top's last timing fixes were made by four scripted ECO rounds on
+P14's routed database, kept as one list, `flow/top/eco.changes`, that the
+final stage applies; see [runs/top_closure_5.rst](runs/top_closure_5.rst).
+Still open: our own flat timing of both levels misses shift-mode hold at FF
+by 1.1 ps on one path (in `signoff/pending`, with its fix listed for a
+fifth ECO round), and release 1.0, which needs `make signoff` and `signoff
+run --release` from a clean checkout with an empty build folder; neither
+has run. The RTL is frozen at commit f2e410c (see the specification,
+section Floorplan).
 
 ## Targets and results
 
 | target | specification | result | commit, run |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded with `--record` (`runs/signoff.csv` unchanged); rebuilt from an empty build folder in P14 with the same database, netlist, GDS and views as T4 | 6d1f275, T4; f283688, P14 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; slack, electrical and record open, each in `signoff/pending`; port skew 28.2 ps, clock pin slew 42.3 ps, DRC and routing clean | 25b1443, P13 |
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top -72.5 ps in func at SS (sign-off, 290 endpoints); P14 after its first ECO round +2.6 ps in every mode and corner (sign-off timing checks only) | T4; P13 (sign-off); c236561, P14 ECO round 1 |
-| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top -17.6 ps in func at FF (78 endpoints), -49.9 ps in shift at SS, -36.2 ps in shift at FF (93 endpoints) in P13; P14 after its first ECO round -24.9 ps in func at FF (4), -30.7 ps in shift at SS (1), -24.9 ps in shift at FF (5) | T4; P13 (sign-off); c236561, P14 ECO round 1 |
-| window pick | one cycle | +142.6 ps in the flat timing of the routed levels at SS | c8d8e2d, P9 flat timing |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded with `--record`; DRC, LVS, routing, IR, power, bench, gate-level simulation and mutants pass | 701e9d4, P14 ECO round 4 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top +5.8 ps in func at SS, +115.2 ps at TT, +175.2 ps at FF (sign-off) | T4; 701e9d4, P14 ECO round 4 |
+| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top +4.0 ps at FF, +8.1 ps at TT, +12.3 ps at SS in both modes (sign-off) | T4; 701e9d4, P14 ECO round 4 |
+| window pick | one cycle | +160.9 ps in the flat timing of the routed levels at SS | 701e9d4, P14 ECO round 4, flat timing |
 | activation read to accumulator | at most 12 cycles | 10 cycles, the bench figure `read_to_accumulator_cycles` of `test=directed`, from `r_valid` at t0+13+W | 39dbcac, bench of runs/bench_resets.rst |
 | dense throughput | at least 0.95 of 64 C MACs a cycle | 250.50 MACs a cycle, 0.979 at C = 4 | f2e410c, `test=workload` |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 100% RVT; top 94.5% RVT, 0.2% SLVT after recovery (flow count); setup and hold are not met after it | T4; P14 |
-| leakage | reported before and after recovery | tile 1.765 uW before, 1.740 uW after at TT; top 18.6 uW before, 6.1 uW after at TT (standard cells; the SRAMs add 773 uW) | T3 and P8 |
-| IR sum of both levels | 3% a rail | 2.542% (VDD), 2.432% (VSS), `scripts/ir_sum.py` | T3 and P9 |
-| utilization on the scan netlist | tile 58%, top 52% on the L | tile 57.94%, top 51.96% (own measure) | T3 and P8 floorplan |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 100% RVT; top 93.65% RVT, 6.11% LVT, 0.23% SLVT on the final database, with setup and hold met at sign-off (own Vt report) | T4; 701e9d4, P14 ECO round 4 |
+| leakage | reported before and after recovery | standard cells at TT: tile 1.765 uW before, 1.740 uW after; top 19.80 uW before (routed), 12.14 uW on the final database (at SS 182.5 and 135.2 uW; the SRAMs add 773 uW) | T4; 701e9d4, P14 ECO round 4 |
+| IR sum of both levels | 3% a rail | 2.542% (VDD), 2.432% (VSS), `scripts/ir_sum.py` | T4 and 701e9d4, P14 ECO round 4 |
+| utilization on the scan netlist | tile 58%, top 52% on the L | tile 57.94%, top 51.96% (own measure, `make floorplan-check`) | T4; 701e9d4, P14 ECO round 4 |
 | channel between tile rows | at most 10 um | 10.0 um | P8 |
-| static IR drop per rail | 0.5% tile, 2.5% top, 3% in all | tile 0.098% (VDD), 0.092% (VSS); top 1.82% (VDD), 2.32% (VSS) fed at the NPU's bumps; sums with the tile 1.913% and 2.414% | T3 and P8 |
-| scan chains | 4 a tile, 32 at the top, flushed | tile 4 chains of 362 and 363 flops pass the flush; top 32 chains of 187 or 188 top flops behind a tile chain, 15 lock-up latches, all pass the flush (678 cycles) | T3 and P8 |
-| flat timing, both levels | met at SS and FF, both modes | run, complete, not met: func SS setup -72.5 ps, hold -0.5 ps (SS) and -18.7 ps (FF), shift hold -66.7 ps (SS) and -54.0 ps (FF); 1,603 drivers that drive no net left out and counted | 25b1443, P13 |
+| static IR drop per rail | 0.5% tile, 2.5% top, 3% in all | tile 0.098% (VDD), 0.092% (VSS); top 2.444% (VDD), 2.340% (VSS) fed at the NPU's bumps | T4; 701e9d4, P14 ECO round 4 |
+| scan chains | 4 a tile, 32 at the top, flushed | tile 4 chains of 362 and 363 flops pass the flush (491 cycles); top 32 chains of 187 or 188 top flops behind a tile chain, 14 lock-up latches, all pass the flush (678 cycles) | T4; 701e9d4, P14 ECO round 4 |
+| flat timing, both levels | met at SS and FF, both modes | run, complete, not met: func SS setup +14.3 ps, func FF hold +4.0 ps, shift SS hold +12.3 ps, shift FF hold -1.1 ps on one path (a tile scan-out into a top SI pin); 1,603 drivers that drive no net left out and counted | 701e9d4, P14 ECO round 4 |
 | bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 12 of 12 runs, resets at their minimum length in [runs/bench_resets.rst](runs/bench_resets.rst); lines 100%, branches 99.3%; top 30 of 30 and 20 of 20 caught; tile 30 of 30 and 19 of 20, survivor 94 argued equivalent in [runs/mutant_94.rst](runs/mutant_94.rst) | 39dbcac, bench of runs/bench_resets.rst |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile from runs P8 and T3, each Liberty corner (SS, TT, FF) in a session of its own | 3c3a83f |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +5.3 ps at SS) | 701e9d4, P14 ECO round 4 |
 | four-state reset check | no control output unknown after reset | passes (`make reset-check`) | f2e410c, CI |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). The open items, with
@@ -73,6 +69,7 @@ Python 3 with NumPy for the layout pictures.
 | `make handoff-check` | the LEF's notch, and each hand-off SDC in a fresh `sta` session on the hand-off netlists and SPEF |
 | `make top-eco-list` | the ECO lists of the routed top (setup swaps, hold cells in each sign-off mode at FF and SS, slew fixes) merged into `build/jacamar_gemm/eco/input.changes` |
 | `make top-eco ECO_CHANGES=FILE` | the top's ECO stage: the list applied to the recovered database, routed, extracted and timed |
+| `make top-final` | the top's final stage, from the ECO of the committed list `flow/top/eco.changes` (`TOP_ECO_CHANGES=` leaves it out) |
 | `make -k signoff` | both levels to GDS, `signoff run` on the tile and then the top, and the project's own checks |
 | `make checks` | the own checks alone: scan flush, Vt mix and leakage, clock trees, flat timing, IR sum, reset check |
 | `make bumps` | the drop analysis's feed points under the NPU's bumps, into `signoff/jacamar_gemm.bumps.toml` |
