@@ -65,6 +65,10 @@ signoff-top: $(TOP)/final.odb $(TOP)/final.gds | signoff-tile
 # share, and their sum within 3%.
 .PHONY: ir-sum
 checks: ir-sum
+# In make signoff, it waits for both sign-off runs.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ir-sum: | signoff-tile signoff-top
+endif
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py --tile $(BUILD)/signoff/jg_tile/report.json \
 	  --top $(BUILD)/signoff/jacamar_gemm/report.json --out $(CHECKS)/ir_sum.txt

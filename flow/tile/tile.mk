@@ -198,6 +198,10 @@ $(TILE)/final.odb: $(TILE)/stamps/final.hash | $(TILE_FINAL_INPUT)
 $(TILE)/final.gds: $(TILE)/final.odb
 	$(call merge-gds,$(TILE),jg_tile,,)
 
+# The final stage writes the clock arrivals that the top's tree is balanced
+# to (finish.tcl); a build from an empty folder finds them by this rule.
+$(TILE)/reports/final_clock_arrival.txt: $(TILE)/final.odb ;
+
 # ABSTRACT
 # One LEF, and one Liberty a corner, each corner in a session of its own:
 # with several loaded, every view takes the slow clock-to-output. The flow's
