@@ -57,6 +57,14 @@ failed on it. The damaged inputs are written by the scripts in
    * - ECO list merge's ``--once`` (``eco_merge.py``)
      - ``--once`` naming a list that is not among the merged lists
      - ``--once /tmp/o2.changes is not among the lists``, exit 1
+   * - ECO guard (``eco_guard.tcl``, ``GUARD=check`` as the top's ECO stage runs it)
+     - the clean build P15's ``7_hold.odb`` (198,670 instances) against the
+       digest of P14's (198,981); a digest file with one digit changed; a
+       digest file with an unread line
+     - ``[ERROR FLW-0814] ... is not the database that the change list was
+       written on``, exit 2 from make; FLW-0814 again; ``[ERROR FLW-0812]
+       ... unread line 'garbage'``. On P14's ``9_recover.odb`` with the
+       committed ``flow/top/eco.database`` it printed ``ECO GUARD PASS``.
 
 The scan flush was also seen to fail on a cut SI pin (``--mode cut``: chain
 0 seen none), and the clock tree report and the first three checks on the

@@ -275,6 +275,19 @@ $(TOP_ECO)/input.changes: $(TOP_HOLD_LISTS) $(foreach list,slew setup,$(TOP_ECO)
 	$(PYTHON) $(FLOW_SCRIPTS)/eco_merge.py $^ --out $@ \
 	  $(if $(TOP_ECO_BASE),--base $(TOP_ECO_BASE) --made $(TOP_ECO)/reports/eco_changes.txt --once $(TOP_ECO_FLAT))
 
+# The committed list names cells of the recovered database that it was
+# written on, and another build's repair may name its cells otherwise (run
+# P15). The ECO stage first checks its input's digest against the one kept
+# beside the list, flow/top/eco.database, which make top-eco-digest writes
+# on the build whose lists are committed (see eco_guard.tcl). The digest
+# changes no cell, so it is no input of the stage's stamp.
+TOP_ECO_DIGEST := flow/top/eco.database
+top-eco-guard = GUARD=$(1) DIGEST_FILE=$(TOP_ECO_DIGEST) \
+  $(call top-openroad,eco_guard_$(1),$(FLOW_SCRIPTS)/eco_guard.tcl,$(TOP_ECO_INPUT),,ss)
+.PHONY: top-eco-digest
+top-eco-digest: $(TOP_ECO_INPUT)
+	$(call top-eco-guard,write)
+
 $(eval $(call stamp-rule,$(TOP)/stamps/eco.hash,$(TOP_ECO_INPUT) $(TOP_ECO_LIST) $(FLOW_SCRIPTS)/eco.tcl \
   $(TOP_COMMON),TOP_ECO_SPEF TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS FILL_CELLS))
 
@@ -283,6 +296,7 @@ $(TOP_ECO)/final.odb: private TOP_REPORTS := $(TOP_ECO)/reports
 $(TOP_ECO)/final.odb: private TOP_LOGS := $(TOP_ECO)/logs
 $(TOP_ECO)/final.odb: $(TOP)/stamps/eco.hash
 	mkdir -p $(TOP_ECO)/reports
+	$(if $(TOP_ECO_CHANGES),$(call top-eco-guard,check))
 	$(call top-eco-route,eco) || { $(call access-failures,$(TOP_ECO)/logs/eco.log,$(TOP_ECO)/reroute_pins.txt) && \
 	  REROUTE_PINS=$(TOP_ECO)/reroute_pins.txt $(call top-eco-route,eco_reroute); }
 
