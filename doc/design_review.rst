@@ -61,7 +61,8 @@ plan and the requirements added the cases C1 to C3.
        the enable of zero detector entry 2's gate; the first ECO round's
        list takes the cells of those paths down a threshold. Met at the
        routed top in P14 after its fourth ECO round (commit 701e9d4):
-       setup +5.8 ps in func at SS, SIGNOFF PASS.
+       setup +5.8 ps in func at SS, SIGNOFF PASS; and after its fifth
+       (commit 243f393), the final run: +5.5 ps, SIGNOFF PASS.
    * - R4
      - A window carried only positions, so the last window of a dense group
        took its activations and bank addresses from the next group, whose

@@ -6,7 +6,7 @@ NPU places four times. The macro is L-shaped. Its north-east quarter is left
 to the NPU's shared DMA engine and holds no cell, wire, pin or strap of ours.
 
 Both levels are signed off: the tile in run T4 and the macro in run P14
-after its fourth ECO round (commit 701e9d4), each with SIGNOFF PASS and
+after its fifth ECO round (commit 243f393), each with SIGNOFF PASS and
 recorded. The figures below name their run. Those of the macro marked P11
 are from an earlier, unsigned run and have not been measured again on P14,
 except where P14 is named.
@@ -79,7 +79,7 @@ either fails:
   reports the worst setup and hold slack at SS but does not fail on a
   negative slack.
 
-``make handoff`` wrote every view from run P14 after its fourth ECO round
+``make handoff`` wrote every view from run P14 after its fifth ECO round
 and from T4, and ``make handoff-check`` passed on them (HANDOFF CHECK
 PASS, LEF NOTCH PASS). The SDC check's four sessions at SS read:
 
@@ -88,8 +88,8 @@ level          mode   unconstrained  setup ps  hold ps
 =============  =====  =============  ========  =======
 jg_tile        func   0              +26.1     +19.9
 jg_tile        shift  0              +8,713.3  +19.9
-jacamar_gemm   func   0              +5.3      +15.5
-jacamar_gemm   shift  0              +2,979.4  +12.3
+jacamar_gemm   func   0              +5.5      +15.5
+jacamar_gemm   shift  0              +2,980.0  +12.3
 =============  =====  =============  ========  =======
 
 The shift SDC holds the registers' SE pins at 1 rather than ``scan_en``:
@@ -121,7 +121,7 @@ obstructions a layer (32 in all) and no pin in the notch.
 ``scripts/check_lef_notch.py`` parses the LEF and fails on every pin or
 obstruction shape that overlaps the notch (half the width and half the
 height given by SIZE, from the north-east corner) and on any statement it
-cannot read. It passed on the LEF of P14 after its fourth ECO round (850
+cannot read. It passed on the LEF of P14 after its fifth ECO round (850
 shapes, none in the notch), and before on the LEF of run P8 (run H1), with
 0 shapes in the notch against 16 before the cut.
 
@@ -167,7 +167,9 @@ FF      116.8 / 121.0 / 132.3
 
 The macro, run P14 after its fourth ECO round, with the tile's Liberty
 views of T4 and the SRAMs' typical view at every corner (SS and FF from
-``make clock-report``, TT from a session of the same script at TT alone):
+``make clock-report``, TT from a session of the same script at TT alone).
+The clock report on the fifth round read the same figures at SS and FF; TT
+was not measured again:
 
 =======================  =====  =====================  =====================  =====================
 sinks                    count  SS                     TT                     FF
@@ -214,7 +216,7 @@ and the first AXI4-Lite read six, because the slave raises
 ``test=reset_length`` and ``test=resets`` run every reset at exactly 8
 cycles, alone, together and mid-traffic, with releases stepped across the
 ``clk`` and ``cfg_clk`` edges. Both passed in the bench and gate-level
-checks of the macro's sign-off (P14 after its fourth ECO round), on the
+checks of the macro's sign-off (P14 after its fifth ECO round), on the
 synthesized and the final netlists.
 
 With ``test_mode`` at 1 the resets bypass their synchronizers and reach the
@@ -241,7 +243,7 @@ of tile ``i div 4``, then through a band of the top's own flops to
 wherever a chain passes from the ``cfg_clk`` branch to the ``clk`` branch.
 P14 has 14 of them, on chains 4 to 10, 12 to 15, 19, 30 and 31. The scan
 flush (``make scan-flush``) shifted all 32 chains of P14's final netlist,
-after its fourth ECO round, in 678 cycles, and the tile's 4 chains in 491.
+after its fifth ECO round, in 678 cycles, and the tile's 4 chains in 491.
 
 In shift ``scan_en`` and ``test_mode`` are held at 1, ``clk`` runs at
 10 ns, and ``cfg_clk`` is ``clk`` itself through the open gate. Every
@@ -479,10 +481,20 @@ Handing off an ECO
 and make its final stage read ``eco/final.odb`` in place of the recovered
 database, so that the GDS, the tile's views, the top and the hand-off
 views follow from the ECO. The tile reads none by default. The top reads
-``flow/top/eco.changes``, the committed list of P14's two rounds, and
+``flow/top/eco.changes``, the committed list of P14's five rounds, and
 ``TOP_ECO_CHANGES=`` leaves it out::
 
     make handoff TILE_ECO_CHANGES=eco/jg_tile.changes
+
+The committed list names cells of the recovered database that it was
+written on. Before it changes a cell, the top's ECO stage checks that its
+input is that database (``flow/scripts/eco_guard.tcl``): the SHA-256 of
+every instance's name, master, origin and orientation, sorted, must equal
+the digest in ``flow/top/eco.database``, which ``make top-eco-digest``
+writes on the build whose lists are committed. On another database the
+stage stops with FLW-0814 and changes nothing; its lists must then be
+written on that build (``make top-eco-list``, in rounds) and the digest
+with them.
 
 The final stage extracts again and gives the same netlist, SPEF and timing
 as the ECO's own views. ``ECO_CHANGES`` alone serves only ``tile-eco`` and
@@ -491,21 +503,22 @@ as the ECO's own views. ``ECO_CHANGES`` alone serves only ``tile-eco`` and
 Known limits
 ------------
 
-Both levels sign off: the tile in T4 (rebuilt the same in the clean build
-P14) and the macro in P14 after its fourth ECO round (commit 701e9d4, 30
-checks passed). The sign-off's timing figures of the macro:
+Both levels sign off: the tile in T4 (rebuilt the same in the clean
+builds P14 and P15) and the macro in P14 after its fifth ECO round (commit
+243f393, 30 checks passed). The sign-off's timing figures of the macro:
 
 =======================  ==============================================  =========
-item                     P14 after ECO round 4, sign-off                 limit
+item                     P14 after ECO round 5, sign-off                 limit
 =======================  ==============================================  =========
-setup, func SS           +5.8 ps                                         0
-hold, FF (both modes)    +4.0 ps                                         0
+setup, func SS           +5.5 ps                                         0
+hold, FF (both modes)    +3.3 ps                                         0
 slew                     met at every mode and corner                    320 ps
 =======================  ==============================================  =========
 
-That sign-off ran on the clean build P14 taken on by four ECO rounds in
-the same build folder; ``make signoff`` from a clean checkout and
-``signoff run --release`` have not run since.
+That sign-off ran on the clean build P14 taken on by five ECO rounds in
+the same build folder. Release 1.0, ``make signoff`` and ``signoff run
+--release`` from a clean checkout with an empty build folder, is open: the
+clean build P15 did not reproduce P14's top (see below).
 
 Other limits of the delivery:
 
@@ -515,19 +528,22 @@ Other limits of the delivery:
 - The hand-off port delays are measured at SS. Port hold at FF must be
   judged with arrivals measured at FF.
 - Flat timing across both levels (``make flat-timing``) on P14 after its
-  fourth ECO round meets func SS setup (+14.3 ps), func FF hold (+4.0 ps)
-  and shift SS hold (+12.3 ps), and misses shift FF hold by 1.1 ps on one
-  path: from ``u_tile7``'s last scan flop into
-  ``u_distribute.issue_weight[755]/SI``, which is 4 to 6 ps worse flat
-  than through the tile's view. The line that mends it is in
-  ``flow/top/eco_flat.changes`` for the next ECO round; the ECO of that
-  round has not run.
-- An ECO list names the instances of the build it was written on, and
-  P14 showed that the flow's repair can give another netlist on another
-  build host. The committed ``flow/top/eco.changes`` is P14's, and ``make
-  top-final`` on a build whose netlist differs stops at the first name the
-  ECO stage cannot find. The list must then be written again by ``make
-  top-eco-list`` on that build, in rounds as in P14.
-- The top is 93.65% RVT and 0.23% SLVT on its final database in P14 after
-  its fourth ECO round (the tile 100% RVT), with setup and hold met at
+  fifth ECO round is met at SS and FF in both modes: func SS setup
+  +14.0 ps, func FF hold +3.3 ps, shift SS hold +12.3 ps, shift FF hold
+  +3.3 ps. A tile's scan-out into a top flop's SI pin reads 4 to 6 ps
+  worse flat than through the tile's view; rounds 3 and 5 gave two such
+  pins a delay cell each.
+- The top's flow does not repeat exactly from one build to the next. In
+  the tree stage, ``optimize_mirroring`` gives one of two results on the
+  same database (9,851 or 9,850 cells mirrored; 7 of 10 sessions fell as
+  P14's did), and every buffer that repair inserts later takes another
+  name. The committed ``flow/top/eco.changes`` names P14's cells, so a
+  clean build applies it only where its tree stage fell as P14's; on any
+  other database the ECO stage stops with FLW-0814 before a change, and
+  the list must be written again on that build (``make top-eco-list``, in
+  rounds) with its digest (``make top-eco-digest``). The tile's flow, and
+  the top's stages before the tree, repeated exactly in every build so
+  far.
+- The top is 93.66% RVT and 0.23% SLVT on its final database in P14 after
+  its fifth ECO round (the tile 100% RVT), with setup and hold met at
   sign-off.

@@ -321,3 +321,36 @@ the sign-off figures of a routed level are in its record.
      - 0
      - 4,868.8
      - `Top closure, fifth pass <top_closure_5.rst>`_
+   * - P14 E5
+     - 243f393
+     - jacamar_gemm, ECO round 5 of P14
+     - GDS, sign-off (SIGNOFF PASS, recorded); flat timing met
+     - +5.5 (sign-off, func SS)
+     - 0
+     - +3.3 (sign-off)
+     - 
+     - 0
+     - 4,868.8
+     - `Top closure, sixth pass <top_closure_6.rst>`_
+   * - P15
+     - 243f393, b25c6e3 from the top's tree stage on
+     - jg_tile and jacamar_gemm, clean build
+     - tile: GDS and sign-off (SIGNOFF PASS, same layout as T4); top: stopped in detailed routing, diverged from P14 at the tree stage
+     - -0.6 (top, global route)
+     - 
+     - -11.3 (top, global route, SS)
+     - 
+     - 
+     - 
+     - `Top closure, sixth pass <top_closure_6.rst>`_
+   * - P16
+     - 5ab4693
+     - jg_tile and jacamar_gemm, clean build
+     - running, not finished in this record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top closure, sixth pass <top_closure_6.rst>`_

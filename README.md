@@ -8,47 +8,55 @@ every K position at which both tokens are zero. It is built for ASAP7 at
 crossbar, the register file and six SRAMs, and eight hardened `jg_tile`
 copies hold the 256 multipliers. Peak throughput is 256 MACs a cycle.
 
-![Routed top, run P14 after its fourth ECO round (signed off)](runs/top_final.png)
+![Routed top, run P14 after its fifth ECO round (signed off)](runs/top_final.png)
 
 Both levels have **SIGNOFF PASS**, each recorded in `runs/signoff.csv`:
 the tile in run T4 (rebuilt the same from an empty build folder in the
-clean build P14 and signed off again), and the top in run P14 after its
-fourth ECO round (commit 701e9d4; 30 checks passed, DRC and LVS among
-them). The top's last timing fixes were made by four scripted ECO rounds on
-P14's routed database, kept as one list, `flow/top/eco.changes`, that the
-final stage applies; see [runs/top_closure_5.rst](runs/top_closure_5.rst).
-Still open: our own flat timing of both levels misses shift-mode hold at FF
-by 1.1 ps on one path (in `signoff/pending`, with its fix listed for a
-fifth ECO round), and release 1.0, which needs `make signoff` and `signoff
-run --release` from a clean checkout with an empty build folder; neither
-has run. The RTL is frozen at commit f2e410c (see the specification,
-section Floorplan).
+clean builds P14 and P15 and signed off again), and the top in run P14
+after its fifth ECO round (commit 243f393; 30 checks passed, DRC and LVS
+among them). The top's last timing fixes were made by five scripted ECO
+rounds on P14's routed database, kept as one list, `flow/top/eco.changes`,
+that the final stage applies; see
+[runs/top_closure_5.rst](runs/top_closure_5.rst) and
+[runs/top_closure_6.rst](runs/top_closure_6.rst). Our own flat timing of
+both levels is met at SS and FF in both modes, and `signoff/pending` is
+empty.
+
+Still open: release 1.0, which needs `make signoff` and `signoff run
+--release` from a clean checkout with an empty build folder. The clean
+build P15 did not reproduce P14: the top's tree stage mirrored one cell
+fewer (its `optimize_mirroring` gives one of two results in that session),
+every later repair buffer took another name, and the committed ECO list,
+which names P14's cells, could not apply. The ECO stage now checks that its
+input is the database that the list was written on and stops otherwise.
+The clean build P16 had not finished when this was written. The RTL is
+frozen at commit f2e410c (see the specification, section Floorplan).
 
 ## Targets and results
 
 | target | specification | result | commit, run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded with `--record` (`runs/signoff.csv` unchanged); rebuilt from an empty build folder in P14 with the same database, netlist, GDS and views as T4 | 6d1f275, T4; f283688, P14 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded with `--record`; DRC, LVS, routing, IR, power, bench, gate-level simulation and mutants pass | 701e9d4, P14 ECO round 4 |
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top +5.8 ps in func at SS, +115.2 ps at TT, +175.2 ps at FF (sign-off) | T4; 701e9d4, P14 ECO round 4 |
-| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top +4.0 ps at FF, +8.1 ps at TT, +12.3 ps at SS in both modes (sign-off) | T4; 701e9d4, P14 ECO round 4 |
-| window pick | one cycle | +160.9 ps in the flat timing of the routed levels at SS | 701e9d4, P14 ECO round 4, flat timing |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded with `--record` (`runs/signoff.csv` unchanged); rebuilt from an empty build folder in P14 and again in P15 with the same database, netlist, GDS and views as T4 | 6d1f275, T4; f283688, P14; 243f393, P15 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded with `--record`; DRC, LVS, routing, IR, power, bench, gate-level simulation and mutants pass | 243f393, P14 ECO round 5 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top +5.5 ps in func at SS, +115.1 ps at TT, +175.2 ps at FF (sign-off) | T4; 243f393, P14 ECO round 5 |
+| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top +3.3 ps at FF and +8.1 ps at TT in both modes, +12.3 ps at SS in shift and +15.5 ps in func (sign-off) | T4; 243f393, P14 ECO round 5 |
+| window pick | one cycle | +160.9 ps, a single-cycle path in the flat timing of the routed levels at SS (excerpt in [runs/top_closure_6.rst](runs/top_closure_6.rst)) | 243f393, P14 ECO round 5, flat timing |
 | activation read to accumulator | at most 12 cycles | 10 cycles, the bench figure `read_to_accumulator_cycles` of `test=directed`, from `r_valid` at t0+13+W | 39dbcac, bench of runs/bench_resets.rst |
 | dense throughput | at least 0.95 of 64 C MACs a cycle | 250.50 MACs a cycle, 0.979 at C = 4 | f2e410c, `test=workload` |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 100% RVT; top 93.65% RVT, 6.11% LVT, 0.23% SLVT on the final database, with setup and hold met at sign-off (own Vt report) | T4; 701e9d4, P14 ECO round 4 |
-| leakage | reported before and after recovery | standard cells at TT: tile 1.765 uW before, 1.740 uW after; top 19.80 uW before (routed), 12.14 uW on the final database (at SS 182.5 and 135.2 uW; the SRAMs add 773 uW) | T4; 701e9d4, P14 ECO round 4 |
-| IR sum of both levels | 3% a rail | 2.542% (VDD), 2.432% (VSS), `scripts/ir_sum.py` | T4 and 701e9d4, P14 ECO round 4 |
-| utilization on the scan netlist | tile 58%, top 52% on the L | tile 57.94%, top 51.96% (own measure, `make floorplan-check`) | T4; 701e9d4, P14 ECO round 4 |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 100% RVT; top 93.66% RVT, 6.11% LVT, 0.23% SLVT on the final database, with setup and hold met at sign-off (own Vt report) | T4; 243f393, P14 ECO round 5 |
+| leakage | reported before and after recovery | standard cells at TT: tile 1.765 uW before, 1.740 uW after; top 19.80 uW before (routed), 12.14 uW on the final database (at SS 182.5 and 135.2 uW; the SRAMs add 773 uW) | T4; 243f393, P14 ECO round 5 |
+| IR sum of both levels | 3% a rail | 2.542% (VDD), 2.432% (VSS), `scripts/ir_sum.py` | T4 and 243f393, P14 ECO round 5 |
+| utilization on the scan netlist | tile 58%, top 52% on the L | tile 57.94%, top 51.96% (own measure, `make floorplan-check`) | T4; 243f393, P14 ECO round 5 |
 | channel between tile rows | at most 10 um | 10.0 um | P8 |
-| static IR drop per rail | 0.5% tile, 2.5% top, 3% in all | tile 0.098% (VDD), 0.092% (VSS); top 2.444% (VDD), 2.340% (VSS) fed at the NPU's bumps | T4; 701e9d4, P14 ECO round 4 |
-| scan chains | 4 a tile, 32 at the top, flushed | tile 4 chains of 362 and 363 flops pass the flush (491 cycles); top 32 chains of 187 or 188 top flops behind a tile chain, 14 lock-up latches, all pass the flush (678 cycles) | T4; 701e9d4, P14 ECO round 4 |
-| flat timing, both levels | met at SS and FF, both modes | run, complete, not met: func SS setup +14.3 ps, func FF hold +4.0 ps, shift SS hold +12.3 ps, shift FF hold -1.1 ps on one path (a tile scan-out into a top SI pin); 1,603 drivers that drive no net left out and counted | 701e9d4, P14 ECO round 4 |
+| static IR drop per rail | 0.5% tile, 2.5% top, 3% in all | tile 0.098% (VDD), 0.092% (VSS); top 2.444% (VDD), 2.340% (VSS) fed at the NPU's bumps | T4; 243f393, P14 ECO round 5 |
+| scan chains | 4 a tile, 32 at the top, flushed | tile 4 chains of 362 and 363 flops pass the flush (491 cycles); top 32 chains of 187 or 188 top flops behind a tile chain, 14 lock-up latches, all pass the flush (678 cycles) | T4; 243f393, P14 ECO round 5 |
+| flat timing, both levels | met at SS and FF, both modes | **met**: func SS setup +14.0 ps, func FF hold +3.3 ps, shift SS hold +12.3 ps, shift FF hold +3.3 ps (`make flat-timing`: FLAT TIMING PASS); complete, with 1,603 drivers that drive no net left out and counted | 243f393, P14 ECO round 5 |
 | bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 12 of 12 runs, resets at their minimum length in [runs/bench_resets.rst](runs/bench_resets.rst); lines 100%, branches 99.3%; top 30 of 30 and 20 of 20 caught; tile 30 of 30 and 19 of 20, survivor 94 argued equivalent in [runs/mutant_94.rst](runs/mutant_94.rst) | 39dbcac, bench of runs/bench_resets.rst |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +5.3 ps at SS) | 701e9d4, P14 ECO round 4 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +5.5 ps at SS) | 243f393, P14 ECO round 5 |
 | four-state reset check | no control output unknown after reset | passes (`make reset-check`) | f2e410c, CI |
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). The open items, with
-their figures, are in `signoff/pending`.
+Runs are recorded in [runs/runs.rst](runs/runs.rst). `signoff/pending`,
+the list of open sign-off items, is empty; release 1.0 is open (see above).
 
 ## Tools
 
