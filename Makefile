@@ -17,6 +17,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_SCRIPTS := flow/scripts
 STAMP := $(PYTHON) $(FLOW_SCRIPTS)/stamp.py
+# optimize_mirroring in a session of its own, read by the placement and tree
+# stages of both levels.
+MIRROR_SCRIPTS := $(FLOW_SCRIPTS)/mirror.tcl $(FLOW_SCRIPTS)/mirror_session.tcl
 RUN_STAGE := $(PYTHON) $(FLOW_SCRIPTS)/run_stage.py
 
 export FLOW_HOME PLATFORM_DIR FLOW_SCRIPTS NUM_CORES

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/mirror.tcl
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
 source $::env(FLOW_SCRIPTS)/utilization.tcl
@@ -25,7 +26,8 @@ detailed_placement
 # REPAIR
 repair_timing_after_tree $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 detailed_placement
-optimize_mirroring
+# In a fresh session, where it repeats (see mirror.tcl).
+optimize_mirroring_apart
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/libraries.tcl
+source $::env(FLOW_SCRIPTS)/mirror.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 source $::env(FLOW_SCRIPTS)/utilization.tcl
 load_design
@@ -32,7 +33,8 @@ repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+# In a fresh session, where it repeats (see mirror.tcl).
+optimize_mirroring_apart
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

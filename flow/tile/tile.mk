@@ -84,7 +84,7 @@ TILE_PLACE_DENSITY := 0.68
 TILE_CHAIN_COLUMN := 3.0
 TILE_PLACE_CORNERS := ss ff
 TILE_PLACE_SCRIPTS := flow/tile/place.tcl flow/tile/place_report.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
-  $(FLOW_SCRIPTS)/picture.tcl $(FLOW_SCRIPTS)/picture.py
+  $(FLOW_SCRIPTS)/picture.tcl $(FLOW_SCRIPTS)/picture.py $(MIRROR_SCRIPTS)
 $(eval $(call stamp-rule,$(TILE)/stamps/place.hash,$(TILE)/stamps/scan.hash $(TILE_PLACE_SCRIPTS) \
   $(TILE_COMMON),TILE_PLACE_DENSITY TILE_CHAIN_COLUMN TILE_PLACE_CORNERS))
 
@@ -99,7 +99,7 @@ $(TILE)/5_place.odb: $(TILE)/stamps/place.hash | $(TILE)/4_scan.odb
 TILE_SETUP_MARGIN := 10
 TILE_HOLD_MARGIN := 6
 TILE_ROUTE_CORNERS := ss ff
-TILE_TREE_SCRIPTS := $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+TILE_TREE_SCRIPTS := $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/stage_report.tcl $(MIRROR_SCRIPTS)
 $(eval $(call stamp-rule,$(TILE)/stamps/cts.hash,$(TILE)/stamps/place.hash flow/tile/cts.tcl \
   $(TILE_TREE_SCRIPTS) $(TILE_COMMON),TILE_SETUP_MARGIN TILE_HOLD_MARGIN TILE_ROUTE_CORNERS))
 

@@ -93,7 +93,7 @@ $(TOP)/4_scan.odb: $(TOP)/stamps/scan.hash | $(TOP)/3_pdn.odb
 TOP_PLACE_DENSITY := 0.60
 TOP_CHAIN_COLUMN := 6.0
 $(eval $(call stamp-rule,$(TOP)/stamps/place.hash,$(TOP)/stamps/scan.hash flow/top/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl flow/top/scan_stitch.tcl \
-  flow/top/place_report.tcl $(FLOW_SCRIPTS)/picture.tcl $(FLOW_SCRIPTS)/picture.py \
+  flow/top/place_report.tcl $(FLOW_SCRIPTS)/picture.tcl $(FLOW_SCRIPTS)/picture.py $(MIRROR_SCRIPTS) \
   $(TOP_COMMON),TOP_PLACE_DENSITY TOP_CHAIN_COLUMN))
 
 $(TOP)/5_place.odb: $(TOP)/stamps/place.hash | $(TOP)/4_scan.odb
@@ -116,7 +116,7 @@ TOP_SRAM_EARLY := 80
 TOP_TRUNK_STEP := 100
 TOP_TILE_ARRIVAL := $(BUILD)/jg_tile/reports/final_clock_arrival.txt
 $(eval $(call stamp-rule,$(TOP)/stamps/cts.hash,$(TOP)/stamps/place.hash flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_TILE_ARRIVAL) \
-  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/stage_report.tcl $(TOP_COMMON),TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
+  $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/stage_report.tcl $(MIRROR_SCRIPTS) $(TOP_COMMON),TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
   TOP_SRAM_EARLY TOP_TRUNK_STEP))
 
 $(TOP)/6_cts.odb: $(TOP)/stamps/cts.hash | $(TOP)/5_place.odb
