@@ -518,7 +518,7 @@ slew                     met at every mode and corner                    320 ps
 That sign-off ran on the clean build P14 taken on by five ECO rounds in
 the same build folder. Release 1.0, ``make signoff`` and ``signoff run
 --release`` from a clean checkout with an empty build folder, is open: the
-clean build P15 did not reproduce P14's top (see below).
+clean builds P15 and P16 did not reproduce P14's top (see below).
 
 Other limits of the delivery:
 
@@ -533,17 +533,19 @@ Other limits of the delivery:
   +3.3 ps. A tile's scan-out into a top flop's SI pin reads 4 to 6 ps
   worse flat than through the tile's view; rounds 3 and 5 gave two such
   pins a delay cell each.
-- The top's flow does not repeat exactly from one build to the next. In
-  the tree stage, ``optimize_mirroring`` gives one of two results on the
-  same database (9,851 or 9,850 cells mirrored; 7 of 10 sessions fell as
-  P14's did), and every buffer that repair inserts later takes another
-  name. The committed ``flow/top/eco.changes`` names P14's cells, so a
-  clean build applies it only where its tree stage fell as P14's; on any
-  other database the ECO stage stops with FLW-0814 before a change, and
-  the list must be written again on that build (``make top-eco-list``, in
-  rounds) with its digest (``make top-eco-digest``). The tile's flow, and
-  the top's stages before the tree, repeated exactly in every build so
-  far.
+- Up to commit 243f393 the top's flow did not repeat exactly from one
+  build to the next: ``optimize_mirroring``, at the placement and tree
+  stages, gave one of several results on the same database inside a
+  stage's session (the tree stage 9,850 to 9,852 cells mirrored in P14 to
+  P16), and every buffer that repair inserted later took another name.
+  Since commit caf5692 it runs in a fresh session of its own, where it
+  repeated every time. The committed ``flow/top/eco.changes`` names P14's
+  cells; on any other database the ECO stage stops with FLW-0814 before a
+  change, so at the head of main ``make signoff`` stops at the top's ECO
+  stage until the lists are written on a build of the current flow
+  (``make top-eco-list``, in rounds) with their digest (``make
+  top-eco-digest``). The signed-off layout is P14 after its fifth ECO
+  round, made at commit 243f393.
 - The top is 93.66% RVT and 0.23% SLVT on its final database in P14 after
   its fifth ECO round (the tile 100% RVT), with setup and hold met at
   sign-off.

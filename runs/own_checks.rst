@@ -65,6 +65,14 @@ failed on it. The damaged inputs are written by the scripts in
        written on``, exit 2 from make; FLW-0814 again; ``[ERROR FLW-0812]
        ... unread line 'garbage'``. On P14's ``9_recover.odb`` with the
        committed ``flow/top/eco.database`` it printed ``ECO GUARD PASS``.
+   * - mirroring in a session of its own (``mirror.tcl``)
+     - a stand-in for ``mirror_session.tcl`` (in a scratch folder named by
+       ``FLOW_SCRIPTS``) that lists a cell the database lacks; one that
+       prints a count of 2 and lists one cell; one that prints no count
+     - ``[ERROR FLW-0821] The mirroring session turned no_such_cell, which
+       this session lacks.``; ``[ERROR FLW-0822] The mirroring session
+       mirrored 2 cells but listed 1.``; ``[ERROR FLW-0820] The mirroring
+       session printed no count``
 
 The scan flush was also seen to fail on a cut SI pin (``--mode cut``: chain
 0 seen none), and the clock tree report and the first three checks on the

@@ -346,6 +346,17 @@ the sign-off figures of a routed level are in its record.
    * - P16
      - 5ab4693
      - jg_tile and jacamar_gemm, clean build
+     - tile: GDS (same layout as T4); top: stopped after the tree stage, diverged from P14 at placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top closure, sixth pass <top_closure_6.rst>`_
+   * - P17, P17b
+     - caf5692
+     - jg_tile and jacamar_gemm, two clean builds
      - running, not finished in this record
      - 
      - 

@@ -3,9 +3,10 @@ Top closure, sixth pass: ECO round 5 of P14 and the clean build P15
 
 This pass takes P14 (see `Top closure, fifth pass <top_closure_5.rst>`_)
 through a fifth ECO round for the one flat-timing miss left, signs it off
-again, and records a clean build from an empty build folder (P15) that
-did not reproduce P14, with the cause found and the guard that the ECO
-stage now has against it.
+again, and records two clean builds from an empty build folder (P15 and
+P16) that did not reproduce P14, the cause found (``optimize_mirroring``),
+the guard that the ECO stage now has against it, and the flow's change
+that runs the mirroring in a session of its own.
 
 ECO round 5 (commit 243f393)
 ----------------------------
@@ -78,6 +79,21 @@ hand-off check             HANDOFF CHECK PASS and LEF NOTCH PASS on the
 =========================  ==============================================
 
 With the flat timing met, ``signoff/pending`` is empty.
+
+The release bars on round 5
+---------------------------
+
+With ``signoff/pending`` empty, ``signoff run --release`` on both levels of
+this build folder (``--out build/signoff_release/NAME``, beside other
+runs): ``SIGNOFF PASS jg_tile: 29 passed; not applicable: frozen, macros,
+antenna, rebuilt, levels`` (36 minutes on 4 cores) and ``SIGNOFF PASS
+jacamar_gemm: 31 passed; not applicable: frozen, antenna, rebuilt`` (75
+minutes on 8 cores, DRC 4,512 s), each report marked as a release run,
+with ``record`` comparing the figures to ``runs/signoff.csv`` (17 and 20
+items passed). This is not release 1.0, which is ``make signoff`` and
+``signoff run --release`` from a clean checkout with an empty build
+folder: this folder is the clean build P14 taken on by five ECO rounds,
+and no clean build has reproduced it (below).
 
 The window pick loop in the closed timing
 -----------------------------------------
@@ -169,13 +185,17 @@ before ``optimize_mirroring``, twice                          (both saved
                                                               equal)
 ``optimize_mirroring`` alone on that      1        9,850      one result
 saved database, six fresh sessions                 each
+the same with the libraries and SDC       4        9,850      9bf8a38d94a7
+loaded and the stage's last steps, three           each       (P15's)
+fresh sessions
 ========================================  =======  =========  =============
 
 So the database ahead of ``optimize_mirroring`` is the same every time,
 and the command gives one of two results inside the tree stage's session,
 whatever the thread count and with address randomization off; in a fresh
-session that reads the saved database it gave the same result six times
-out of six. The state of the session that decides it was not found. The
+session that reads the saved database it gave the same result nine times
+out of nine, and with the stage's libraries, SDC and last steps it wrote
+P15's database exactly. The state of the session that decides it was not found. The
 tile's flow, and the top's stages before the tree, repeated exactly in
 every build so far.
 
@@ -190,16 +210,48 @@ What follows from it:
   other: on P15's database it did (`Own checks on damaged inputs
   <own_checks.rst>`_).
 - A flow whose every stage repeats exactly needs the mirroring in a
-  session of its own, on a saved database, where it repeated here. That
-  changes the tree stage's result from P14's, so it waits for a closure
-  build of its own: its ECO rounds have to be written on that build.
+  session of its own, on a saved database, where it repeated here and
+  fell as P15's did. P14's tree stage is then out of reach, so that flow
+  needs a closure of its own: its ECO rounds have to be written on a
+  build of it.
 
 The clean build P16
 -------------------
 
-A second fresh clone, of commit 5ab4693 with an empty build folder, runs
+A second fresh clone, of commit 5ab4693 with an empty build folder, ran
 ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` with the flow unchanged.
-If its tree stage falls as P14's did, the guard passes and its ECO
-reproduces P14 after round 5; if not, the guard stops it before any
-change. It had reached the tile's routing when this record was written
-and has not finished; its result is not part of this record.
+Its tile, synthesis and scan equalled P14's by MD5 again. Its placement
+did not: ``optimize_mirroring`` in the top's placement stage mirrored
+8,343 cells where P14's (and P15's) mirrored 8,342, and its tree stage
+then mirrored 9,852. It was stopped in the hold repair after the tree,
+since no ECO list could apply to it.
+
+Mirroring in a session of its own (commit caf5692)
+--------------------------------------------------
+
+The placement and tree stages of both levels now call
+``optimize_mirroring_apart`` (``flow/scripts/mirror.tcl``) where they
+called ``optimize_mirroring``: the stage writes its database, a fresh
+OpenROAD session reads it and mirrors (``mirror_session.tcl``), and lists
+each cell whose orientation changed with its new orientation and origin,
+and the stage takes those back and goes on. On the saved tree-stage
+database above, a session that loads the libraries and SDC and calls it
+wrote a placement equal, by the digest of the ECO guard, to the fresh
+session's (9,850 cells, 39,340 instances, digest
+``91f120f9...6dd8a1`` for both). The proc fails on a session that lists a
+cell the stage lacks, lists another count than it printed, or prints none
+(`Own checks on damaged inputs <own_checks.rst>`_).
+
+This changes the placement and tree stages' results from P14's at the
+top, and may at the tile, so the committed ECO list and its digest (P14's)
+no longer apply: on a build of this flow the ECO guard stops the top's
+ECO stage before any change, and ``make signoff`` stops there until the
+ECO rounds are written on such a build. P14 after ECO round 5 stays the
+signed-off layout of commit 243f393.
+
+Two clean builds of commit caf5692 were started, each from a fresh clone
+with an empty build folder, to show whether the flow now repeats:
+P17 (``make -k -j2 signoff-tile build/jacamar_gemm/9_recover.odb
+SIGNOFF_FLAGS=--record``) and P17b (the tile's GDS and the top to its
+hold repair after global routing), whose stages are compared by MD5. Neither had finished when this record was
+written; their results are not part of it.

@@ -20,16 +20,24 @@ that the final stage applies; see
 [runs/top_closure_5.rst](runs/top_closure_5.rst) and
 [runs/top_closure_6.rst](runs/top_closure_6.rst). Our own flat timing of
 both levels is met at SS and FF in both modes, and `signoff/pending` is
-empty.
+empty. `signoff run --release` on both levels of that build folder also
+gives SIGNOFF PASS (29 and 31 checks), but that folder is not a clean
+build, so it is not release 1.0.
 
 Still open: release 1.0, which needs `make signoff` and `signoff run
 --release` from a clean checkout with an empty build folder. The clean
-build P15 did not reproduce P14: the top's tree stage mirrored one cell
-fewer (its `optimize_mirroring` gives one of two results in that session),
-every later repair buffer took another name, and the committed ECO list,
-which names P14's cells, could not apply. The ECO stage now checks that its
-input is the database that the list was written on and stops otherwise.
-The clean build P16 had not finished when this was written. The RTL is
+builds P15 and P16 did not reproduce P14: `optimize_mirroring`, at the
+top's placement and tree stages, gives one of several results on the same
+database inside a stage's session, so every later repair buffer took
+another name, and the committed ECO list, which names P14's cells, could
+not apply. The flow now runs the mirroring in a fresh session of its own,
+where it repeats (commit caf5692), and the ECO stage first checks that its
+input is the database that its list was written on. P14's list therefore
+no longer applies: at the head of main, `make signoff` stops at the top's
+ECO stage until the ECO rounds are written on a build of this flow. Two
+clean builds of it, P17 and P17b, had not finished when this was written.
+P14 after its fifth ECO round stays the signed-off layout, at commit
+243f393. The RTL is
 frozen at commit f2e410c (see the specification, section Floorplan).
 
 ## Targets and results
@@ -54,6 +62,7 @@ frozen at commit f2e410c (see the specification, section Floorplan).
 | bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 12 of 12 runs, resets at their minimum length in [runs/bench_resets.rst](runs/bench_resets.rst); lines 100%, branches 99.3%; top 30 of 30 and 20 of 20 caught; tile 30 of 30 and 19 of 20, survivor 94 argued equivalent in [runs/mutant_94.rst](runs/mutant_94.rst) | 39dbcac, bench of runs/bench_resets.rst |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +5.5 ps at SS) | 243f393, P14 ECO round 5 |
 | four-state reset check | no control output unknown after reset | passes (`make reset-check`) | f2e410c, CI |
+| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout with an empty build folder, nothing open | **open**: `signoff run --release` passes on both levels of P14 after ECO round 5 (29 and 31 checks), which is not a clean build; the clean builds P15 and P16 did not reproduce P14, and the flow's fix (mirroring in a session of its own) needs its ECO rounds written on a build of it | 243f393, P14 ECO round 5; caf5692 |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). `signoff/pending`,
 the list of open sign-off items, is empty; release 1.0 is open (see above).
