@@ -253,5 +253,9 @@ Two clean builds of commit caf5692 were started, each from a fresh clone
 with an empty build folder, to show whether the flow now repeats:
 P17 (``make -k -j2 signoff-tile build/jacamar_gemm/9_recover.odb
 SIGNOFF_FLAGS=--record``) and P17b (the tile's GDS and the top to its
-hold repair after global routing), whose stages are compared by MD5. Neither had finished when this record was
-written; their results are not part of it.
+hold repair after global routing), whose stages are compared by MD5. When
+this record was written, both had made the tile's placement, tree and
+global-route databases, each equal by MD5 to T4's in both builds (3,033
+and 3,546 cells mirrored in the fresh sessions, as T4's stages had in
+theirs), so the tile's flow still gives T4. Neither had reached the top's
+placement; the rest of their results is not part of this record.
