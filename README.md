@@ -87,6 +87,7 @@ Python 3 with NumPy for the layout pictures.
 | `make top-eco-list` | the ECO lists of the routed top (setup swaps, hold cells in each sign-off mode at FF and SS, slew fixes) merged into `build/jacamar_gemm/eco/input.changes` |
 | `make top-eco ECO_CHANGES=FILE` | the top's ECO stage: the list applied to the recovered database, routed, extracted and timed |
 | `make top-final` | the top's final stage, from the ECO of the committed list `flow/top/eco.changes` (`TOP_ECO_CHANGES=` leaves it out) |
+| `make top-eco-digest` | the digest of the recovered top database into `flow/top/eco.database`, which the ECO stage checks its input against before it applies the committed list |
 | `make -k signoff` | both levels to GDS, `signoff run` on the tile and then the top, and the project's own checks |
 | `make checks` | the own checks alone: scan flush, Vt mix and leakage, clock trees, flat timing, IR sum, reset check |
 | `make bumps` | the drop analysis's feed points under the NPU's bumps, into `signoff/jacamar_gemm.bumps.toml` |
