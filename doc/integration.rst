@@ -400,9 +400,12 @@ cell is changed once (a resize and a swap of the same cell become a resize
 to the new size in the new flavour), and a pin takes the most delay cells
 that any one list gives it.
 
-A second round starts from the first round's result, with
-``TOP_ECO_INPUT`` and ``TOP_ECO_SPEF`` naming ``eco/final.odb`` and
-``eco/final.spef``, and ``TOP_ECO_BASE`` naming the first round's list.
+A second round starts from the first round's result: ``eco/final.odb``
+and ``eco/final.spef`` copied to a folder of their own (``TOP_ECO_INPUT`` is
+an input of the ECO stage's stamp, so naming ``eco/final.odb`` itself makes
+``make`` take the ECO for out of date and run it on its own output, which
+the digest check stops), ``TOP_ECO_INPUT`` and ``TOP_ECO_SPEF`` naming the
+copies, and ``TOP_ECO_BASE`` naming the first round's list.
 The merge then keeps the earlier list line for line and folds the new
 changes into it. A change to a cell that the earlier ECO made is written
 on the line that made it, found through the earlier ECO's change log
