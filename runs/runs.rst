@@ -379,7 +379,29 @@ the sign-off figures of a routed level are in its record.
    * - R1
      - 11689f4
      - jg_tile and jacamar_gemm, release candidate from an empty build folder
-     - tile built; top placed; not finished in this record
+     - tile and the top up to the tree's hold stage, the same files as P17's; stopped there, as round 1 did not sign off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top closure, seventh pass <top_closure_7.rst>`_
+   * - P17 E2
+     - 288b70b
+     - jacamar_gemm, ECO round 2 on P17 (the whole list of 2,688 lines on the recovered database)
+     - running when this was written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top closure, seventh pass <top_closure_7.rst>`_
+   * - R2
+     - 288b70b
+     - jg_tile and jacamar_gemm, release candidate from an empty build folder
+     - running when this was written
      - 
      - 
      - 

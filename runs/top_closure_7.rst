@@ -146,17 +146,56 @@ path and the one hold pin are the next round's work; the full sign-off,
 the flat timing and the other own checks of round 1 did not run in this
 record.
 
+Our flat timing of round 1 (``make flat-timing`` on the final stage's
+netlist and SPEF with the tile's) failed on two items: setup -0.5 ps at
+func SS on the output port ``r_last`` (from ``u_result_collect.r_last``,
+whose budget refers to a tile register) and hold -0.8 ps at FF in both
+modes on the same ``issue_weight[891]`` D pin as the sign-off. The
+sign-off read ``r_last`` as met.
+
 Release candidate R1
 --------------------
 
 R1 is ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 commit 11689f4, which holds P17's first-round list and digest, with an
-empty build folder. It started beside P17's ECO and had built the tile
-(GDS and views) and placed the top when this was written. Its ECO stage checks the digest of its own
-recovered top against P17's, which tests the builds' agreement through
-detailed routing and recovery, where P17b did not go. If the first round
-does not sign off, the next round's list makes another commit, and R1's
-stages before the ECO stand only as that witness.
+empty build folder. It started beside P17's ECO and stopped with the
+session while the top's hold stage ran. Its tile GDS (58eecc7ec498) and
+the top's outputs from synthesis to the tree's hold stage (``6_hold.odb``
+d5145b8a4140) are P17's and P17b's, a third build that agrees. As round 1
+did not sign off, R1 was not taken further.
+
+ECO round 2
+-----------
+
+The lists were written on copies of round 1's ``eco/final.odb`` and
+``eco/final.spef`` (naming ``eco/final.odb`` itself made ``make`` take the
+ECO for out of date, and its digest check stopped it), with
+``TOP_ECO_BASE=flow/top/eco.changes``. The merge folded 7 changes into
+round 1's lines (for instance the repeater on ``net7769``, the one that
+round 1 put on the ``scan_in[13]`` path, goes to SLVT on its own line) and
+appended 27, 2,688 lines in all (commit 288b70b):
+
+====================  =====  =============================================
+list                  lines  what
+====================  =====  =============================================
+setup, SS             25     23 endpoints under 15 ps (worst -39.3 ps,
+                             ``scan_in[13]``) in the first pass; 17 left
+                             at +8.4 ps after three passes; also
+                             ``r_ready`` to ``credit`` (-0.2 ps),
+                             ``arm_data[115]`` and ``r_last`` (+14.5 ps)
+hold, func FF         2      ``issue_weight[891]`` D (-0.8 ps) and
+                             ``window_group[5]`` D (+3.5 ps)
+hold, func SS         0
+hold, shift FF        4      the same two, a scan input at +3.8 ps and
+                             one ``bank_write_data`` pin under the 50 ps
+                             port margin
+hold, shift SS        0
+slew, SS              5      3 buffers and 2 repeaters on nets at 291 to
+                             314 ps (target 290 ps, limit 320 ps)
+====================  =====  =============================================
+
+The ECO of the whole list on P17's recovered database (digest unchanged)
+and the literal release run R2 were started from this commit.
 
 Not checked
 -----------
