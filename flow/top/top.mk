@@ -194,7 +194,7 @@ top-eco-route = ECO_CHANGES=$(TOP_ECO_LIST) SPEF=$(TOP_ECO_SPEF) OUTPUT_STEM=$(T
   BASE_VIOLATIONS=$$(grep -c 'violation type' $(TOP)/reports/route_drc.rpt) ROUTE_ITERATIONS=16 \
   $(call top-route-openroad,$(1),$(FLOW_SCRIPTS)/eco.tcl,$(TOP_ECO_INPUT),,ss)
 top-hold-list = STAGE=$(1) SPEF=$(2) CLOCK_TREE_BUILT=1 HOLD_CELL=$(TOP_HOLD_CELL) \
-  HOLD_LIST_MARGIN=$(TOP_HOLD_MARGIN) $(call top-openroad,eco_$(1),$(FLOW_SCRIPTS)/eco_hold_list.tcl,$(3),$(4),$(or $(5),ff))
+  HOLD_LIST_MARGIN=$(TOP_HOLD_LIST_MARGIN_$(or $(5),ff)) $(call top-openroad,eco_$(1),$(FLOW_SCRIPTS)/eco_hold_list.tcl,$(3),$(4),$(or $(5),ff))
 
 # CLOCK CHAINS ON THE ROUTED WIRES
 # The delay cells that bring each held clock pin to the latest arrival on
@@ -213,6 +213,12 @@ top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/hold_final.changes
 # setup swaps made (SWAP_LIST).
 TOP_HOLD_CELL_DELAY_ff := 8
 TOP_HOLD_CELL_DELAY_ss := 15
+# The lists' hold target at each corner. P17's second round moved a hold
+# path at FF that it did not touch from +10.8 to -1.5 ps (the capture
+# clock's last leaf), where a 4 ps target had left it, so the lists at FF
+# aim at 8 ps from P17's third round on; SS keeps the flow's 4 ps.
+TOP_HOLD_LIST_MARGIN_ff := 8
+TOP_HOLD_LIST_MARGIN_ss := $(TOP_HOLD_MARGIN)
 TOP_HOLD_LISTS := $(foreach mode,func shift,$(foreach corner,ff ss,$(TOP_ECO)/hold_$(mode)_$(corner).changes))
 top-eco-list: $(TOP_HOLD_LISTS)
 $(TOP_ECO)/hold_func_%.changes: private TOP_SDC := constraints/jacamar_gemm_func.sdc
@@ -294,7 +300,13 @@ top-eco-guard = GUARD=$(1) DIGEST_FILE=$(TOP_ECO_DIGEST) \
 top-eco-digest: $(TOP_ECO_INPUT)
 	$(call top-eco-guard,write)
 
-$(eval $(call stamp-rule,$(TOP)/stamps/eco.hash,$(TOP_ECO_INPUT) $(TOP_ECO_LIST) $(FLOW_SCRIPTS)/eco.tcl \
+# Pins that the ECO's detailed routing found without access point (DRT-1231)
+# on this list, one a line: their nets are routed again from the first run.
+# In both ECO rounds of P17, the first run stopped after 78 minutes on
+# u_distribute.g_pair[0].pair_act[10] SI, whose flop has no changed cell
+# within 3 um, and the run again with that net passed.
+TOP_ECO_REROUTE_PINS := flow/top/eco_reroute.pins
+$(eval $(call stamp-rule,$(TOP)/stamps/eco.hash,$(TOP_ECO_INPUT) $(TOP_ECO_LIST) $(TOP_ECO_REROUTE_PINS) $(FLOW_SCRIPTS)/eco.tcl \
   $(TOP_COMMON),TOP_ECO_SPEF TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS FILL_CELLS))
 
 $(TOP_ECO)/final.odb: private NUM_CORES := $(ROUTE_CORES)
@@ -303,7 +315,8 @@ $(TOP_ECO)/final.odb: private TOP_LOGS := $(TOP_ECO)/logs
 $(TOP_ECO)/final.odb: $(TOP)/stamps/eco.hash
 	mkdir -p $(TOP_ECO)/reports
 	$(if $(TOP_ECO_CHANGES),$(call top-eco-guard,check))
-	$(call top-eco-route,eco) || { $(call access-failures,$(TOP_ECO)/logs/eco.log,$(TOP_ECO)/reroute_pins.txt) && \
+	REROUTE_PINS=$(TOP_ECO_REROUTE_PINS) $(call top-eco-route,eco) || { $(call access-failures,$(TOP_ECO)/logs/eco.log,$(TOP_ECO)/reroute_pins.txt) && \
+	  cat $(TOP_ECO_REROUTE_PINS) >> $(TOP_ECO)/reroute_pins.txt && \
 	  REROUTE_PINS=$(TOP_ECO)/reroute_pins.txt $(call top-eco-route,eco_reroute); }
 
 $(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb $(BUILD)/jg_tile/final.gds
