@@ -390,6 +390,28 @@ the sign-off figures of a routed level are in its record.
    * - P17 E2
      - 288b70b
      - jacamar_gemm, ECO round 2 on P17 (the whole list of 2,688 lines on the recovered database)
+     - first detailed route stopped on DRT-1231 at the same pin as round 1, the run again routed with no violation; sign-off timing alone: setup met (+0.03 ps), hold -1.5 ps at FF (1 endpoint, a path the round did not touch); flat timing the same
+     - -4.9 (flow, SS)
+     - -4.9
+     - +13.3 (flow, SS)
+     - 
+     - 0
+     - 
+     - `Top closure, seventh pass <top_closure_7.rst>`_
+   * - R2
+     - 288b70b
+     - jg_tile and jacamar_gemm, release candidate from an empty build folder
+     - tile: SIGNOFF PASS (28 checks, recorded) and ``--release`` SIGNOFF PASS (29); top stopped in detailed routing once round 2 could not sign off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top closure, seventh pass <top_closure_7.rst>`_
+   * - P17 E3
+     - 4df727c
+     - jacamar_gemm, ECO round 3 on P17 (2,891 lines)
      - running when this was written
      - 
      - 
@@ -398,8 +420,8 @@ the sign-off figures of a routed level are in its record.
      - 
      - 
      - `Top closure, seventh pass <top_closure_7.rst>`_
-   * - R2
-     - 288b70b
+   * - R3
+     - 4df727c
      - jg_tile and jacamar_gemm, release candidate from an empty build folder
      - running when this was written
      - 

@@ -194,8 +194,81 @@ slew, SS              5      3 buffers and 2 repeaters on nets at 291 to
                              314 ps (target 290 ps, limit 320 ps)
 ====================  =====  =============================================
 
-The ECO of the whole list on P17's recovered database (digest unchanged)
-and the literal release run R2 were started from this commit.
+The ECO applied the whole list to P17's recovered database (digest
+unchanged). As in round 1, its first detailed route stopped on DRT-1231 at
+``u_distribute.g_pair[0].pair_act[10]`` SI, here after 4,677 s; a session
+that read round 1's result found no cell of the ECO within 3 um of that
+flop. The make rule's run again with that pin's net (4,762 s) routed with
+no violation: 2,072 nets routed again, 2,080 without wire after global
+routing. The flow's final report reads setup -4.9 ps and hold +13.3 ps at
+SS, with 91.4% RVT, 7.8% LVT and 0.8% SLVT. ``signoff run --only slack``
+(no sign-off) failed 2 of 36 items, and our flat timing the same pin:
+
+==============  ==================================  =====================
+item            round 2, sign-off timing            round 2, flat timing
+==============  ==================================  =====================
+setup func SS   +0.03 ps, ``scan_in[8]`` to         +19.3 ps
+                ``u_tile2/scan_in[0]``
+hold func FF    -1.5 ps, ``bend_weight[971]`` to    -1.5 ps
+                ``issue_weight[875]`` D
+hold shift FF   -1.5 ps, the same endpoint          -1.5 ps
+hold SS         met                                 +13.3 ps (shift)
+==============  ==================================  =====================
+
+Both scan input paths and ``r_ready`` to ``credit`` were met. The new hold
+miss is on a path that round 2 did not touch: at sign-off it read +10.8 ps
+after round 1 and -1.5 ps after round 2, the capture clock's last leaf
+(``clkbuf_leaf_17`` of ``g_pair[3].pair_clk``) reading 77 ps at FF. Of the
+9,365 endpoints timed in both rounds at func FF, 158 moved by more than
+3 ps and 76 by more than 5 ps, most of them endpoints that the round
+changed; among those under 20 ps after round 1, this one moved most, then
+``issue_weight[895]`` by -3.9 ps.
+
+Release candidate R2
+--------------------
+
+R2 is ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+commit 288b70b with an empty build folder. Its tile gave ``SIGNOFF PASS
+jg_tile: 28 passed`` (``runs/signoff.csv`` unchanged) and then
+``signoff run --release``: ``SIGNOFF PASS jg_tile: 29 passed; not
+applicable: frozen, macros, antenna, rebuilt, levels`` (26 minutes on 4
+cores, ``record`` 17 of 17 items). Its top reached detailed routing, where
+it was stopped when round 2's timing showed that commit 288b70b could not
+sign off, to leave the memory to the next round's ECO.
+
+ECO round 3
+-----------
+
+Round 3 read copies of round 2's final database and SPEF. Two changes of
+the flow came with it (commit 4df727c):
+
+- The hold lists at FF aim at 8 ps (``TOP_HOLD_LIST_MARGIN_ff``) instead
+  of the flow's 4 ps, for moves such as the one above; SS stays at 4 ps.
+- The ECO routes again, from its first run, the nets of the pins in
+  ``flow/top/eco_reroute.pins`` (the one pin that stopped both rounds'
+  first runs), which saves the first run's 78 minutes if no other pin
+  fails; a pin that fails is added for the run again, as before.
+
+The merge folded 8 changes into earlier lines and appended 202, 2,891
+lines in all:
+
+====================  =====  =============================================
+list                  lines  what
+====================  =====  =============================================
+setup, SS             10     21 endpoints under 15 ps (worst +0.0 ps,
+                             ``scan_in[8]``), 18 left at +8.1 ps after
+                             the swaps
+hold, func FF         93     pins under 8 ps, ``issue_weight[875]`` D at
+                             -1.5 ps the worst
+hold, func SS         0
+hold, shift FF        198    pins under 8 ps, 50 ps on paths from the
+                             ``clk`` ports, 14 ps from the tiles
+hold, shift SS        0
+slew, SS              2      repeaters on two nets at 291 and 294 ps
+====================  =====  =============================================
+
+Round 3 on P17 and the release candidate R3 (commit 4df727c, empty build
+folder) were started together.
 
 Not checked
 -----------
