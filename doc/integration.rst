@@ -359,8 +359,10 @@ in an OpenROAD session of its own on the routed database and its SPEF:
   for each sign-off mode and corner, time the sign-off SDC of the mode at
   one corner, after the setup list's swaps are made in the session, since
   the swaps speed up hold paths as well. Every register pin under the
-  4 ps margin gets as many ``BUFx2`` delay cells as its shortfall needs, at
-  8 ps a cell at FF and 15 ps at SS. Ports are listed as comments, since
+  margin, 8 ps at FF (``TOP_HOLD_LIST_MARGIN_ff``) and 4 ps at SS, gets as
+  many ``BUFx2`` delay cells as its shortfall needs, at 8 ps a cell at FF
+  and 15 ps at SS. The lists at FF aimed at 4 ps up to P17's second round,
+  which moved a path that it did not touch from +10.8 to -1.5 ps at FF. Ports are listed as comments, since
   their budgets are fixed at the level above. The shift sessions hold the
   registers' SE pins at 1 rather than ``scan_en``, as the hand-off shift
   SDC does. In shift, a path from an input port whose budget is on ``clk``
@@ -459,7 +461,10 @@ delay cells of the balance list on P9 this way.
 
 The router can stop on a pin without access point (DRT-1231) on a net that
 the ECO did not touch. The make rule then lists those pins from the log and
-runs the stage once more, with their nets routed again as well. The ECO runs
+runs the stage once more, with their nets routed again as well. At the top,
+the pins in ``flow/top/eco_reroute.pins`` have their nets routed again from
+the first run: ``u_distribute.g_pair[0].pair_act[10]`` SI stopped the first
+run of both of P17's first two rounds, after 68 and 78 minutes. The ECO runs
 on 4 threads in the tile and on the detailed router's 8 at the top. In the
 tile it took 17 minutes, 15 of them in detailed routing, which passes over the whole block however small the
 change: its first three passes route only the nets without wires but set
