@@ -412,10 +412,10 @@ the sign-off figures of a routed level are in its record.
    * - P17 E3
      - 4df727c
      - jacamar_gemm, ECO round 3 on P17 (2,891 lines)
-     - running when this was written
-     - 
-     - 
-     - 
+     - routed with no violation in one run; sign-off timing alone passes 36 of 36 items (setup +2.4 ps at SS, hold +3.8 ps at FF); flat timing met; full sign-off not run
+     - -3.4 (flow, SS)
+     - -3.4
+     - +16.7 (flow, SS)
      - 
      - 
      - 
@@ -423,7 +423,7 @@ the sign-off figures of a routed level are in its record.
    * - R3
      - 4df727c
      - jg_tile and jacamar_gemm, release candidate from an empty build folder
-     - running when this was written
+     - tile: SIGNOFF PASS (28 checks, recorded) and ``--release`` SIGNOFF PASS (29); top in detailed routing when this was written
      - 
      - 
      - 

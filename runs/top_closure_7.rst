@@ -270,6 +270,34 @@ slew, SS              2      repeaters on two nets at 291 and 294 ps
 Round 3 on P17 and the release candidate R3 (commit 4df727c, empty build
 folder) were started together.
 
+The ECO's first run routed with no violation (5,514 s, no DRT-1231 with
+the listed pin's net routed again from the start); 2,463 nets were routed
+again. The flow's final report reads setup -3.4 ps and hold +16.7 ps at
+SS, with 91.4% RVT, 7.7% LVT and 0.8% SLVT (32,014, 2,711 and 290 cells).
+``signoff run --only slack`` (no sign-off) passed 36 of 36 items, and our
+flat timing passed (``FLAT TIMING PASS``):
+
+==============  ========================================  ===============
+item            round 3, sign-off timing                  flat timing
+==============  ========================================  ===============
+setup func SS   +2.4 ps, ``scan_in[15]`` to               +19.3 ps
+                ``u_tile3/scan_in[3]``
+setup func TT   +115.2 ps
+setup func FF   +166.7 ps                                 +186.6 ps
+hold func SS    +16.7 ps                                  +16.7 ps
+hold func TT    +10.7 ps
+hold func FF    +3.8 ps, ``bend_weight[726]`` to          +3.8 ps
+                ``issue_weight[854]`` D
+hold shift SS   +16.7 ps                                  +16.7 ps
+hold shift FF   +3.8 ps, the same endpoint                +3.8 ps
+==============  ========================================  ===============
+
+Round 3 is thus the list that R3 applies. The full sign-off of round 3 on
+P17 was not run in this record; a run of the layout checks without DRC
+(``--only`` placement, macros, grid, routing, power, IR, LVS, corners,
+parasitics, clocks, electrical, SDC, constraints, exceptions, levels,
+goals, size, gate-level simulation, equivalence) was started.
+
 Not checked
 -----------
 

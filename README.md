@@ -39,10 +39,13 @@ T4's (see
 `flow/top/eco.database` holds. Round 1 left sign-off setup 39.3 ps short
 on two endpoints from `scan_in[13]`; round 2 met setup and left FF hold
 1.5 ps short on one endpoint that it had not touched; round 3 adds hold
-cells at FF up to 8 ps. A release candidate from an empty build folder at
-commit 288b70b (R2) signed off the tile, with `--release` too, before its
-top was stopped. Round 3 on P17 and the release candidate R3 (commit
-4df727c, empty build folder) were running when this was written. P14 after its fifth ECO round stays the
+cells at FF up to 8 ps. On P17, round 3 routed with no violation, its
+sign-off timing alone passes every mode and corner (setup +2.4 ps at SS,
+hold +3.8 ps at FF) and our flat timing is met; its full sign-off has not
+run. The release candidate R3, `make signoff` from an empty build folder
+at commit 4df727c, has signed off the tile (SIGNOFF PASS, 28 checks,
+recorded, and `--release` SIGNOFF PASS, 29 checks), and its top was in
+detailed routing when this was written. P14 after its fifth ECO round stays the
 signed-off layout, at commit 243f393. The RTL is frozen at commit f2e410c
 (see the specification, section Floorplan).
 
@@ -68,7 +71,7 @@ signed-off layout, at commit 243f393. The RTL is frozen at commit f2e410c
 | bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 12 of 12 runs, resets at their minimum length in [runs/bench_resets.rst](runs/bench_resets.rst); lines 100%, branches 99.3%; top 30 of 30 and 20 of 20 caught; tile 30 of 30 and 19 of 20, survivor 94 argued equivalent in [runs/mutant_94.rst](runs/mutant_94.rst) | 39dbcac, bench of runs/bench_resets.rst |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +5.5 ps at SS) | 243f393, P14 ECO round 5 |
 | four-state reset check | no control output unknown after reset | passes (`make reset-check`) | f2e410c, CI |
-| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout with an empty build folder, nothing open | **open**: `signoff run --release` passes on both levels of P14 after ECO round 5 (29 and 31 checks), which is not a clean build; the clean builds P17 and P17b of the current flow agree up to the top's hold stage on global routes, and the three ECO rounds written on P17 (one list) are not yet signed off | 243f393, P14 ECO round 5; 4df727c, P17 |
+| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout with an empty build folder, nothing open | **open**: `signoff run --release` passes on both levels of P14 after ECO round 5 (29 and 31 checks), which is not a clean build; the clean builds P17 and P17b of the current flow agree up to the top's hold stage on global routes, the three ECO rounds written on P17 (one list) pass sign-off timing and flat timing on P17, and the release candidate R3 from an empty build folder at 4df727c has signed off the tile with `--release`, its top not yet built | 243f393, P14 ECO round 5; 4df727c, P17 E3 and R3 |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). `signoff/pending`,
 the list of open sign-off items, is empty; release 1.0 is open (see above).
