@@ -293,10 +293,15 @@ hold shift FF   +3.8 ps, the same endpoint                +3.8 ps
 ==============  ========================================  ===============
 
 Round 3 is thus the list that R3 applies. The full sign-off of round 3 on
-P17 was not run in this record; a run of the layout checks without DRC
-(``--only`` placement, macros, grid, routing, power, IR, LVS, corners,
-parasitics, clocks, electrical, SDC, constraints, exceptions, levels,
-goals, size, gate-level simulation, equivalence) was started.
+P17 was not run in this record. A run of the layout checks without DRC
+(``--only placement,macros,grid,routing,power,ir,lvs,corners,parasitics,
+clocks,electrical,sdc,constrained,exceptions,levels,goals,size,gatesim,
+equiv``, 6 cores, 23 minutes; no sign-off) passed 18 of them, LVS (7
+items), routing (6), IR (2), electrical (13), clocks (16) and gate-level
+simulation (24) among them. ``goals`` failed only because the bench, which
+gives its figure ``bench_dense_macs_per_cycle``, was left out of that run.
+DRC, antenna, the RTL and bench checks, ``faults`` and ``record`` did not
+run on round 3.
 
 Not checked
 -----------
