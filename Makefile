@@ -88,5 +88,12 @@ FORCE:
 TILE := $(BUILD)/jg_tile
 TOP := $(BUILD)/jacamar_gemm
 
+# The tile's views, one LEF and one Liberty a corner. They are named here,
+# ahead of the level files, because make expands a rule's prerequisites as it
+# reads them: flow/checks/checks.mk, read before flow/tile/tile.mk, found the
+# list empty, and a clean build's top sign-off ran with no TT view of the tile.
+TILE_VIEW_CORNERS := ss tt ff
+TILE_VIEWS := $(TILE)/views/jg_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/views/jg_tile_$(corner).lib)
+
 # Each level's targets; its config.mk is ORFS's and stays out of this make.
 include $(filter-out %/config.mk,$(sort $(wildcard flow/*/*.mk)))

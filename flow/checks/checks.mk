@@ -18,7 +18,8 @@ scan-flush: $(TILE)/final.odb $(TOP)/final.odb
 # where the mix is held to its limits.
 vt-openroad = INPUT=$(2) SPEF=$(2:.odb=.spef) VT_STAGE=$(3) VT_CHECK=$(4) CORNERS='tt ss' REPORTS=$(CHECKS)/$(1) \
   $(call run-openroad,$(CHECKS)/$(1)/vt_$(3).log,$(FLOW_SCRIPTS)/vt_report.tcl)
-vt-report: $(TILE)/final.odb $(TOP)/final.odb
+# The top's report reads the tile's TT view.
+vt-report: $(TILE)/final.odb $(TOP)/final.odb $(TILE_VIEWS)
 	mkdir -p $(CHECKS)/vt_tile $(CHECKS)/vt_top
 	DESIGN=jg_tile SDC=$(TILE_SDC) CLOCK_LAYERS='$(TILE_CLOCK_LAYERS)' \
 	  $(call vt-openroad,vt_tile,$(TILE)/8_route.odb,route,0)

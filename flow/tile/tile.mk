@@ -205,9 +205,8 @@ $(TILE)/reports/final_clock_arrival.txt: $(TILE)/final.odb ;
 # ABSTRACT
 # One LEF, and one Liberty a corner, each corner in a session of its own:
 # with several loaded, every view takes the slow clock-to-output. The flow's
-# constraints leave scan_en free, so the views keep the scan arcs.
-TILE_VIEW_CORNERS := ss tt ff
-TILE_VIEWS := $(TILE)/views/jg_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/views/jg_tile_$(corner).lib)
+# constraints leave scan_en free, so the views keep the scan arcs. TILE_VIEWS
+# is set in the Makefile.
 tile-abstract: $(TILE_VIEWS)
 
 $(eval $(call stamp-rule,$(TILE)/stamps/abstract.hash,$(TILE_LATEST_STAMP) flow/tile/abstract.tcl \
