@@ -7,10 +7,11 @@ fixed for every one of them. The last column names the test or run that
 settles the fix, or says that it is still open with its latest figure.
 Bench runs are named after their plusargs (``test=...``) in
 ``designs/jacamar_gemm.json``. All twelve top bench runs passed in the
-bench and gate-level checks of the top's latest sign-off, run P11 (commit
-8459e96), on the RTL, the synthesized and the final netlists, and the
-tile's runs in that of run T4 (commit 6d1f275). A second reading of the
-plan and the requirements added the cases C1 to C3.
+bench and gate-level checks of the top's sign-off in run R5, the release
+build of commit 3aa355a, on the RTL, the synthesized and the final netlists, and
+the tile's runs in the tile's sign-off of the same build, whose layout is
+that of run T4. A second reading of the plan and the requirements added
+the cases C1 to C3.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ plan and the requirements added the cases C1 to C3.
        one empty window with both flags.
      - ``test=directed`` (dense then all-zero, dense then empty group 0)
        and ``test=sparse`` (leading runs of empty groups), against the
-       model, both passing in P11.
+       model, both passing in run R5.
    * - R2
      - The plan's lane and weight formulas were four times too large (128
        multipliers and 32 accumulators a tile, 4,096 gathered bits).
@@ -62,7 +63,8 @@ plan and the requirements added the cases C1 to C3.
        list takes the cells of those paths down a threshold. Met at the
        routed top in P14 after its fourth ECO round (commit 701e9d4):
        setup +5.8 ps in func at SS, SIGNOFF PASS; and after its fifth
-       (commit 243f393), the final run: +5.5 ps, SIGNOFF PASS.
+       (commit 243f393): +5.5 ps, SIGNOFF PASS. The final run is the
+       release build, run R5 (commit 3aa355a): +2.4 ps, SIGNOFF PASS.
    * - R4
      - A window carried only positions, so the last window of a dense group
        took its activations and bank addresses from the next group, whose
@@ -71,7 +73,7 @@ plan and the requirements added the cases C1 to C3.
      - Each window carries its group index and queue-entry pointer, and an
        entry is freed only after its last window passed the slot select.
      - ``test=workload`` (dense passes with distinct values in every group),
-       exact against the model, passing in P11 and T4.
+       exact against the model, passing in run R5 at both levels.
    * - R5
      - The configuration registers sat behind clock gates enabled only by
        their write strobe, so a configuration reset never reached them and
@@ -80,11 +82,11 @@ plan and the requirements added the cases C1 to C3.
      - Every clock gate whose registers carry a reset has that reset in its
        enable, at both levels.
      - ``test=resets`` (write every register, apply a minimum-length
-       ``cfg_rst_n``, read the reset values back), passing in P11, and
+       ``cfg_rst_n``, read the reset values back), passing in run R5, and
        ``make reset-check``, the four-state Icarus run from an unknown
        start that fails on any unknown control output after the minimum
        reset (commit 44ae841). The sign-off fault that drops the reset of
-       ``irq`` fails that check, as it must, in P11.
+       ``irq`` fails that check, as it must, in run R5.
    * - R6
      - An internal divider reset by ``cfg_rst_n`` could restart ``cfg_clk``
        on either ``clk`` phase. On the wrong one the AXI4-Lite inputs had
@@ -96,7 +98,7 @@ plan and the requirements added the cases C1 to C3.
        ``cfg_clk`` period, with an AXI4-Lite access in the first cycle
        after, and ``test=reset_length`` (commit 39dbcac), which offers an
        access at 11 successive ``clk`` offsets of an 8-cycle
-       ``cfg_rst_n``. Both pass in P11.
+       ``cfg_rst_n``. Both pass in run R5.
    * - R7
      - With ``scan_en`` held at 1 in the flow, OpenSTA passes no edge
        through the ASAP7 clock gates, so gated registers and ``cfg_clk``
@@ -109,9 +111,10 @@ plan and the requirements added the cases C1 to C3.
        run --early`` on both placed levels. Shift hold at FF passes in the
        tile (T4, +4.9 ps). The hand-off shift SDCs hold ``scan_en`` on the
        registers' SE pins and leave no endpoint unconstrained at SS (run
-       H2, commit 8b3d54d). Open at the top: shift hold at FF reads
-       -27.2 ps in P11 (147 endpoints), and -2.0 ps at SS in the hand-off
-       check of H2.
+       H2, commit 8b3d54d). At the top, shift hold at FF read -27.2 ps
+       in P11 (147 endpoints); in run R5, the release build, it is met at
+       +3.8 ps at FF and +16.7 ps at SS, and the hand-off check of R4
+       reads +16.7 ps at SS with no endpoint unconstrained.
    * - R8
      - A core reset during a back-pressured drain cut the result stream
        without framing, and a command written during a core reset was
@@ -122,7 +125,7 @@ plan and the requirements added the cases C1 to C3.
      - ``test=resets`` (core reset in each beat of a back-pressured
        drain), ``test=reset_length`` (beats and ``START`` against each
        reset at every offset) and ``test=axil`` (command during core
-       reset), all passing in P11.
+       reset), all passing in run R5.
    * - R9
      - Twenty Booth rows of four products in one cycle need about 1,150 ps
        in RVT at SS.
@@ -139,17 +142,17 @@ plan and the requirements added the cases C1 to C3.
      - 0.5% inside a tile and 2.5% at the top. Feeds cover each bump's
        footprint and the M8 and M9 widths follow from the analysis.
      - The ir check of the sign-off at both levels, the top fed at the
-       bumps of the integration notes. T4 reads 0.098% on VDD and 0.092%
-       on VSS, and P11 reads 2.455% and 2.342%. ``scripts/ir_sum.py`` adds
-       the two levels' drop for each rail and gives 2.553% on VDD and
-       2.434% on VSS on those runs, against 3%.
+       bumps of the integration notes. The tile (runs T4 and R5) reads 0.098% on
+       VDD and 0.092% on VSS, and the top in run R5 2.444% and 2.344%.
+       ``scripts/ir_sum.py`` adds the two levels' drop for each rail and
+       gives 2.542% on VDD and 2.436% on VSS, against 3%.
    * - R11
      - The top had M5 straps only over the SRAMs, so the crossbar rows in
        the channel between the banks had no strap of their own.
      - moderate
      - M5 straps run over every top row, tied to M8.
      - ``check_power_grid`` in the top's grid stage, ``signoff run
-       --early`` on the placed top, and the grid check of P11's sign-off,
+       --early`` on the placed top, and the grid check of run R5's sign-off,
        which finds every shape of both nets connected.
    * - C1
      - A reset asserted asynchronously reaches synchronous-reset registers
@@ -161,18 +164,18 @@ plan and the requirements added the cases C1 to C3.
        minimum lengths include those cycles.
      - ``test=resets`` (each reset asserted and released in every cycle of
        a ``cfg_clk`` period, mid-traffic) and ``test=reset_length`` (every
-       reset at exactly 8 cycles), both passing in P11, and the
+       reset at exactly 8 cycles), both passing in run R5, and the
        ``crossings`` check, which allows the raw reset only into
-       synchronizer chains and passes in P11 and T4.
+       synchronizer chains and passes at both levels in run R5.
    * - C2
      - The top's IR analysis counted the SRAMs but not the tiles, which
        draw most of the power through the same mesh.
      - serious
      - Each tile counts at its own power from the dense workload, drawn
        along its M5 straps, and the mesh is sized from the total.
-     - The top's ir check in P11, which counts each tile at the power of
-       the tile's own sign-off run (T4: 6.671 mW on the dense workload) and
-       reads 2.455% on VDD against the top's 2.5%.
+     - The top's ir check in run R5, which counts each tile at the power of
+       the tile's own sign-off run (6.671 mW on the dense workload) and
+       reads 2.444% on VDD against the top's 2.5%.
    * - C3
      - Without a rule for which load beats belong to which pass, a K = 64
        pass after a K = 64 pass used stale weight rows, and a short
@@ -183,4 +186,4 @@ plan and the requirements added the cases C1 to C3.
        returns the weight row pointer to 0.
      - ``test=sparse`` (passes of K = 64 with new weights in between) and
        ``test=axil`` (``K_LEN`` rewritten during loading), both passing in
-       P11.
+       run R5.

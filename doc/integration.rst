@@ -5,11 +5,13 @@ Jacamar-GEMM is delivered as one hardened macro, ``jacamar_gemm``, that the
 NPU places four times. The macro is L-shaped. Its north-east quarter is left
 to the NPU's shared DMA engine and holds no cell, wire, pin or strap of ours.
 
-Both levels are signed off: the tile in run T4 and the macro in run P14
-after its fifth ECO round (commit 243f393), each with SIGNOFF PASS and
-recorded. The figures below name their run. Those of the macro marked P11
-are from an earlier, unsigned run and have not been measured again on P14,
-except where P14 is named.
+Release 1.0 is the clean build R5 of commit 3aa355a: ``make signoff`` from
+an empty build folder gave SIGNOFF PASS on the tile and then on the macro,
+both recorded, and ``signoff run --release`` passed on both levels (see
+`Release 1.0 <../runs/release.rst>`_). The clean build R4 gave the same
+layout. The tile's layout is also that of run T4. The figures below name
+their run; those of the macro marked P11 are from an earlier, unsigned run
+and have not been measured again.
 
 Views
 -----
@@ -79,17 +81,18 @@ either fails:
   reports the worst setup and hold slack at SS but does not fail on a
   negative slack.
 
-``make handoff`` wrote every view from run P14 after its fifth ECO round
-and from T4, and ``make handoff-check`` passed on them (HANDOFF CHECK
-PASS, LEF NOTCH PASS). The SDC check's four sessions at SS read:
+``make handoff`` wrote every view from the release layout, in run R4 and
+again in R5, and ``make handoff-check`` passed on them each time (HANDOFF
+CHECK PASS, LEF NOTCH PASS). The SDC check's four sessions at SS read the
+same in both runs:
 
 =============  =====  =============  ========  =======
 level          mode   unconstrained  setup ps  hold ps
 =============  =====  =============  ========  =======
 jg_tile        func   0              +26.1     +19.9
 jg_tile        shift  0              +8,713.3  +19.9
-jacamar_gemm   func   0              +5.5      +15.5
-jacamar_gemm   shift  0              +2,980.0  +12.3
+jacamar_gemm   func   0              +8.8      +16.7
+jacamar_gemm   shift  0              +3,024.4  +16.7
 =============  =====  =============  ========  =======
 
 The shift SDC holds the registers' SE pins at 1 rather than ``scan_en``:
@@ -97,7 +100,10 @@ with ``scan_en`` held, OpenSTA passes no rising edge through the kit's
 clock gate, and an earlier run of the check (H2, on P11) found 2,048 (tile)
 and 28,385 (top) unconstrained endpoints before the change. The tile's
 shift setup is set by the ``scan_en`` paths into the clock gates. The
-check reports the worst slack at SS and does not judge TT or FF.
+check reports the worst slack at SS and does not judge TT or FF. The
+macro's func setup reads +8.8 ps here and +2.4 ps at sign-off, whose
+worst path starts at the port ``scan_in[15]``; the difference was not
+traced path by path.
 
 Pins and layers
 ---------------
@@ -121,7 +127,7 @@ obstructions a layer (32 in all) and no pin in the notch.
 ``scripts/check_lef_notch.py`` parses the LEF and fails on every pin or
 obstruction shape that overlaps the notch (half the width and half the
 height given by SIZE, from the north-east corner) and on any statement it
-cannot read. It passed on the LEF of P14 after its fifth ECO round (850
+cannot read. It passed on the LEF of the release layout, R4 (850
 shapes, none in the notch), and before on the LEF of run P8 (run H1), with
 0 shapes in the notch against 16 before the cut.
 
@@ -155,7 +161,7 @@ SPEF, with the flow SDC, because with several corners in one session the
 generated clock takes the slow corner's source latency at the fast corner
 too. Figures are min / mean / max in ps.
 
-The tile, run T4, 1,450 registers:
+The tile, run T4 (the same layout in R4 and R5), 1,450 registers:
 
 ======  ===========================
 corner  clk arrival at the registers
@@ -165,26 +171,25 @@ TT      154.7 / 159.5 / 172.6
 FF      116.8 / 121.0 / 132.3
 ======  ===========================
 
-The macro, run P14 after its fourth ECO round, with the tile's Liberty
-views of T4 and the SRAMs' typical view at every corner (SS and FF from
-``make clock-report``, TT from a session of the same script at TT alone).
-The clock report on the fifth round read the same figures at SS and FF; TT
-was not measured again:
+The macro, the release layout (run R4), with the tile's Liberty views and
+the SRAMs' typical view at every corner, each corner in a session of its
+own (SS and FF from ``make clock-report``, TT from the same script at TT):
 
 =======================  =====  =====================  =====================  =====================
 sinks                    count  SS                     TT                     FF
 =======================  =====  =====================  =====================  =====================
-``clk`` registers        5,847  465.9 / 526.0 / 639.8  345.2 / 397.8 / 502.0  273.9 / 324.6 / 422.6
-``cfg_clk`` registers    156    452.3 / 460.3 / 477.7  330.7 / 337.4 / 349.0  262.2 / 268.3 / 277.1
-tile ``clk`` pins        8      254.7 / 300.8 / 346.6  187.2 / 230.6 / 273.0  149.7 / 191.0 / 230.9
+``clk`` registers        5,847  456.7 / 504.6 / 563.5  340.2 / 379.0 / 436.7  274.6 / 307.5 / 364.3
+``cfg_clk`` registers    156    452.2 / 460.4 / 477.7  330.6 / 337.5 / 349.1  262.1 / 268.5 / 277.1
+tile ``clk`` pins        8      253.9 / 267.9 / 282.6  186.7 / 201.8 / 216.6  149.3 / 164.6 / 179.2
+SRAM ``clk`` pins        6      413.8 / 419.2 / 433.3  303.5 / 310.2 / 329.9  239.6 / 247.1 / 270.1
 =======================  =====  =====================  =====================  =====================
 
 The register counts are the top's own. A tile pin is balanced to arrive
 early by the tile's own insertion delay (229.2 ps at SS), so that the
-tile's registers line up with the top's. The latest registers (about
-640 ps at SS) are the collector's, behind the east register tree, whose
-paths into it are timed with that skew. The sign-off's port skew and clock
-checks pass on this run.
+tile's registers line up with the top's. The latest registers (563.5 ps at
+SS) are the collector's, behind the east register tree, whose paths into
+it are timed with that skew. The sign-off's port skew and clock checks
+pass on this layout.
 
 Resets
 ------
@@ -216,7 +221,7 @@ and the first AXI4-Lite read six, because the slave raises
 ``test=reset_length`` and ``test=resets`` run every reset at exactly 8
 cycles, alone, together and mid-traffic, with releases stepped across the
 ``clk`` and ``cfg_clk`` edges. Both passed in the bench and gate-level
-checks of the macro's sign-off (P14 after its fifth ECO round), on the
+checks of the macro's sign-off in the release builds (R4 and R5), on the
 synthesized and the final netlists.
 
 With ``test_mode`` at 1 the resets bypass their synchronizers and reach the
@@ -233,7 +238,7 @@ flops are ``SDFH`` cells with QN only, so the data inverts at each flop.
 level        chains  length                                           run
 ===========  ======  ===============================================  ===
 ``jg_tile``  4       362, 363, 362 and 363 flops (1,450)              T4
-top          32      tile chain plus 187 top flops (188 in chain 28)  P14
+top          32      tile chain plus 187 top flops (188 in chain 28)  R4 
 ===========  ======  ===============================================  ===
 
 Chain ``i`` of the macro runs from ``scan_in[i]`` through chain ``i mod 4``
@@ -241,9 +246,9 @@ of tile ``i div 4``, then through a band of the top's own flops to
 ``scan_out[i]``. A chain therefore holds 549 or 550 flops, and the macro
 17,585 scan flops. A ``DLLx1`` lock-up latch (``scan_lockup_*``) stands
 wherever a chain passes from the ``cfg_clk`` branch to the ``clk`` branch.
-P14 has 14 of them, on chains 4 to 10, 12 to 15, 19, 30 and 31. The scan
-flush (``make scan-flush``) shifted all 32 chains of P14's final netlist,
-after its fifth ECO round, in 678 cycles, and the tile's 4 chains in 491.
+R4 has 14 of them, on chains 4 to 10, 12 to 15, 19, 30 and 31. The scan
+flush (``make scan-flush``) shifted all 32 chains of R4's final netlist in
+678 cycles, and the tile's 4 chains in 491.
 
 In shift ``scan_en`` and ``test_mode`` are held at 1, ``clk`` runs at
 10 ns, and ``cfg_clk`` is ``clk`` itself through the open gate. Every
@@ -277,10 +282,10 @@ without cell delays, so glitch power is left out.
 item                                   run    power (mW)
 =====================================  =====  ==========
 ``jg_tile``                            T4     6.671
-macro in all                           P14    113.6
-of which the 8 tiles at 6.671 each     P14    53.4
-of which the 6 SRAMs                   P14    42.2
-of which the top's standard cells      P14    18.0
+macro in all                           R4     113.5
+of which the 8 tiles at 6.671 each     R4     53.4
+of which the 6 SRAMs                   R4     42.2
+of which the top's standard cells      R4     18.0
 =====================================  =====  ==========
 
 The SRAMs count at their Liberty power (18.2 mW) plus the specification's
@@ -292,15 +297,38 @@ The static drop limit of 3% a rail is split into 0.5% inside a tile and 2.5%
 at the top, because the drops add. The analysis runs at 0.70 V.
 
 ====  =====================  =============================  ==============
-rail  tile, T4 (share 0.5%)  top, P14 (share 2.5%)          sum (limit 3%)
+rail  tile, T4 (share 0.5%)  top, R4 (share 2.5%)           sum (limit 3%)
 ====  =====================  =============================  ==============
 VDD   0.098% (0.68 mV)       2.444% (17.1 mV)               2.542%
-VSS   0.092% (0.64 mV)       2.340% (16.4 mV)               2.432%
+VSS   0.092% (0.64 mV)       2.344% (16.4 mV)               2.436%
 ====  =====================  =============================  ==============
 
 The sums are from ``scripts/ir_sum.py`` on the two sign-off reports, which
 printed ``IR SUM PASS``. The top's analysis counts each tile at T4's
 6.671 mW, drawn along its M5 straps.
+
+Vt mix and leakage
+------------------
+
+Standard cells of each level by threshold flavour, and their leakage at TT
+and SS, from the own Vt report (``make vt-report``) on the release layout
+(run R4, the same as R5's): before recovery on the routed database, and
+after it on the final one. Well taps, end caps, fillers and decaps are not
+counted; the SRAMs add 773.4 uW at both corners. The slack after recovery
+is the sign-off's.
+
+=====  =======================  ======  ======  =====  ==========  ==========  =============  =============
+level  database                 RVT     LVT     SLVT   leak. TT    leak. SS    setup SS       hold FF
+=====  =======================  ======  ======  =====  ==========  ==========  =============  =============
+tile   routed, before recovery  99.97%  0       0.03%  1.765 uW    24.28 uW
+tile   final                    100%    0       0      1.740 uW    24.13 uW    +26.1 ps       +4.9 ps
+top    routed, before recovery  90.61%  6.84%   2.55%  19.78 uW    181.6 uW
+top    final, after the ECO     91.43%  7.74%   0.83%  14.86 uW    153.6 uW    +2.4 ps        +3.8 ps
+=====  =======================  ======  ======  =====  ==========  ==========  =============  =============
+
+The requirement is at most 25% SLVT and at least 35% RVT after recovery,
+with timing met. The top's ECO took some cells down a threshold for
+setup after recovery (``swap_vt`` lines).
 
 ECOs
 ----
@@ -506,7 +534,7 @@ Handing off an ECO
 and make its final stage read ``eco/final.odb`` in place of the recovered
 database, so that the GDS, the tile's views, the top and the hand-off
 views follow from the ECO. The tile reads none by default. The top reads
-``flow/top/eco.changes``, the committed list of P14's five rounds, and
+``flow/top/eco.changes``, the committed list of P17's three rounds, and
 ``TOP_ECO_CHANGES=`` leaves it out::
 
     make handoff TILE_ECO_CHANGES=eco/jg_tile.changes
@@ -528,22 +556,21 @@ as the ECO's own views. ``ECO_CHANGES`` alone serves only ``tile-eco`` and
 Known limits
 ------------
 
-Both levels sign off: the tile in T4 (rebuilt the same in the clean
-builds P14 and P15) and the macro in P14 after its fifth ECO round (commit
-243f393, 30 checks passed). The sign-off's timing figures of the macro:
+Both levels sign off in the release builds R4 and R5 (see `Release 1.0
+<../runs/release.rst>`_): the tile with 28 checks passed and the macro with
+30, and the release bars on both. The sign-off's timing figures of the
+macro:
 
 =======================  ==============================================  =========
-item                     P14 after ECO round 5, sign-off                 limit
+item                     release layout, sign-off                        limit
 =======================  ==============================================  =========
-setup, func SS           +5.5 ps                                         0
-hold, FF (both modes)    +3.3 ps                                         0
+setup, func SS           +2.4 ps (``scan_in[15]`` into ``u_tile3``)      0
+hold, FF (both modes)    +3.8 ps (``issue_weight[854]``)                 0
 slew                     met at every mode and corner                    320 ps
 =======================  ==============================================  =========
 
-That sign-off ran on the clean build P14 taken on by five ECO rounds in
-the same build folder. Release 1.0, ``make signoff`` and ``signoff run
---release`` from a clean checkout with an empty build folder, is open: the
-clean builds P15 and P16 did not reproduce P14's top (see below).
+Setup at SS and hold at FF have less than 4 ps in hand, so a change of
+layout needs the closure's ECO lists again (see ECOs above).
 
 Other limits of the delivery:
 
@@ -552,25 +579,18 @@ Other limits of the delivery:
   view and are estimates.
 - The hand-off port delays are measured at SS. Port hold at FF must be
   judged with arrivals measured at FF.
-- Flat timing across both levels (``make flat-timing``) on P14 after its
-  fifth ECO round is met at SS and FF in both modes: func SS setup
-  +14.0 ps, func FF hold +3.3 ps, shift SS hold +12.3 ps, shift FF hold
-  +3.3 ps. A tile's scan-out into a top flop's SI pin reads 4 to 6 ps
-  worse flat than through the tile's view; rounds 3 and 5 gave two such
-  pins a delay cell each.
-- Up to commit 243f393 the top's flow did not repeat exactly from one
-  build to the next: ``optimize_mirroring``, at the placement and tree
-  stages, gave one of several results on the same database inside a
-  stage's session (the tree stage 9,850 to 9,852 cells mirrored in P14 to
-  P16), and every buffer that repair inserted later took another name.
-  Since commit caf5692 it runs in a fresh session of its own, where it
-  repeated every time. The committed ``flow/top/eco.changes`` names P14's
-  cells; on any other database the ECO stage stops with FLW-0814 before a
-  change, so at the head of main ``make signoff`` stops at the top's ECO
-  stage until the lists are written on a build of the current flow
-  (``make top-eco-list``, in rounds) with their digest (``make
-  top-eco-digest``). The signed-off layout is P14 after its fifth ECO
-  round, made at commit 243f393.
-- The top is 93.66% RVT and 0.23% SLVT on its final database in P14 after
-  its fifth ECO round (the tile 100% RVT), with setup and hold met at
-  sign-off.
+- Flat timing across both levels (``make flat-timing``) on the release
+  layout is met at SS and FF in both modes: func SS setup +19.3 ps, func FF
+  hold +3.8 ps, shift SS hold +16.7 ps, shift FF hold +3.8 ps. A tile's
+  scan-out into a top flop's SI pin reads 4 to 6 ps worse flat than through
+  the tile's view; the ECO lists give such pins 14 ps of margin.
+- The top's flow repeats exactly from one build to the next only at the
+  fixed thread counts (4 a stage, 8 for detailed routing and the ECO).
+  The committed ``flow/top/eco.changes`` names cells of the recovered
+  database that it was written on; on any other database the ECO stage
+  stops with FLW-0814 before a change. A change to the RTL, the
+  constraints or the flow before the ECO therefore needs the lists written
+  again on the new build (``make top-eco-list``, in rounds) with their
+  digest (``make top-eco-digest``).
+- The top is 91.43% RVT and 0.83% SLVT on its final database in the
+  release layout (the tile 100% RVT), with setup and hold met at sign-off.

@@ -431,3 +431,25 @@ the sign-off figures of a routed level are in its record.
      - 
      - 
      - `Top closure, seventh pass <top_closure_7.rst>`_
+   * - R4
+     - 8f552ba, resumed at 3aa355a
+     - jg_tile and jacamar_gemm, clean build from an empty build folder
+     - tile: SIGNOFF PASS (28, recorded) and ``--release`` SIGNOFF PASS (29); top routed with no violation, P17's routed and recovered databases byte for byte, ECO in one run; its sign-off at 8f552ba stopped in 16 checks on the missing TT view of the tile (make rule); resumed at 3aa355a, no stage again: top SIGNOFF PASS (30, recorded), own checks pass; ``--release`` SIGNOFF PASS (31)
+     - +2.4 (sign-off, SS)
+     - 
+     - +3.8 (sign-off)
+     - 
+     - 0
+     - 4,898 (top)
+     - `Release 1.0 <release.rst>`_
+   * - R5
+     - 3aa355a
+     - jg_tile and jacamar_gemm, release 1.0 from an empty build folder
+     - release 1.0: tile SIGNOFF PASS (28, recorded) and ``--release`` SIGNOFF PASS (29); top routed with no violation, the same final database, GDS and netlist as R4, SIGNOFF PASS (30, recorded) and ``--release`` SIGNOFF PASS (31); own checks pass; 3 h 10 min from the empty folder
+     - +2.4 (sign-off, SS)
+     - 
+     - +3.8 (sign-off)
+     - 
+     - 0
+     - 4,898 (top)
+     - `Release 1.0 <release.rst>`_

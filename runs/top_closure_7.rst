@@ -307,6 +307,7 @@ Not checked
 -----------
 
 - The extra bytes in the database files from global routing on.
-- Whether P17b's detailed routing would equal P17's; R1 is the first
-  build to test it.
+- Whether P17b's detailed routing would equal P17's. P17b was not taken
+  further; the later clean builds R4 and R5 wrote P17's routed and
+  recovered databases byte for byte (see `Release 1.0 <release.rst>`_).
 - P17's tile sign-off row in ``runs/signoff.csv`` (lost, see above).

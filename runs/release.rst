@@ -1,0 +1,217 @@
+Release 1.0: the clean builds R4 and R5
+=======================================
+
+Release 1.0 is ``make signoff`` and then ``signoff run --release`` on both
+levels, from a clean checkout with an empty build folder, with nothing
+open. R4 and R5 are two such builds on one machine, each a fresh clone of
+``main`` with ``build/`` linked to an empty folder, run as::
+
+    make -k -j2 signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/jg_tile.toml --release --out build/signoff_release/jg_tile
+    signoff run signoff/jacamar_gemm.toml --release --out build/signoff_release/jacamar_gemm
+
+with ``-j`` for the sign-off runs as given below. Each stage ran on 4
+threads, detailed routing and the top's ECO on 8. The machine was new to
+this project: no build folder of an earlier run was on it.
+
+R4, commit 8f552ba
+------------------
+
+R4 started at 23:35:50 from an empty build folder. Each stage's output
+that the earlier records name by MD5 (first 12 digits) came out the same:
+
+===============================  ============  ============
+output                           P17           R4
+===============================  ============  ============
+tile ``5_place.odb``             23eb41057725  23eb41057725
+tile ``8_route.odb``             cbc112c196e0  cbc112c196e0
+tile ``final.gds``               58eecc7ec498  58eecc7ec498
+tile ``jg_tile_ss.lib``          4dc673c290cf  4dc673c290cf
+top ``1_synth.v``                9293da7ac8a5  9293da7ac8a5
+top ``4_scan.odb``               2505f31864be  2505f31864be
+top ``5_place.odb``              1b65f02c2fa2  1b65f02c2fa2
+top ``6_cts.odb``                9bf8a38d94a7  9bf8a38d94a7
+top ``6_hold.odb``               d5145b8a4140  d5145b8a4140
+top ``7_groute.odb``             694ce0da1900  95044ac9cde4
+top ``7_hold.odb``               5ebc0268a0cd  62445875a6e9
+top ``8_route.odb``              d425704abefe  d425704abefe
+top ``9_recover.odb``            ca299ffcfdd9  ca299ffcfdd9
+===============================  ============  ============
+
+The global-route databases differ by a few bytes, as P17's and P17b's did
+(104,119,189 bytes here), but detailed routing wrote P17's routed and
+recovered databases byte for byte. The top's detailed routing took 2,628 s
+and left no violation. The ECO stage's guard read P17's digest on the
+recovered database (``ECO GUARD PASS``, 198,670 instances) and applied
+``flow/top/eco.changes``; its first detailed route ended with no violation
+(2,053 s in all). The tile was final at 23:55 and the top at 01:35.
+
+The tile's sign-off gave ``SIGNOFF PASS jg_tile: 28 passed``, recorded
+(``runs/signoff.csv`` unchanged), and its release bars, ``-j 4``, ``SIGNOFF
+PASS jg_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt,
+levels``.
+
+The top's sign-off stopped in 16 checks with ``error run: corner TT: there
+is no file build/jg_tile/views/jg_tile_tt.lib``, and the Vt report could
+not read that file either. ``make signoff-top`` was meant to build the
+tile's TT view, which no stage of the top reads, but the rule's
+prerequisite list ``$(TILE_VIEWS)`` was empty: make expands a rule's
+prerequisites as it reads the rule, and ``flow/checks/checks.mk`` is read
+before ``flow/tile/tile.mk``, which set the list. Commit 3aa355a sets it in
+the Makefile ahead of the level files and gives the Vt report the same
+prerequisite. That commit changes no input of any stage.
+
+R4 was then resumed at 3aa355a in the same build folder with ``make -k -j2
+signoff SIGNOFF_FLAGS="--record -j 6"``. No stage ran again; only the
+tile's TT view was written (13 s). From 01:51 to 02:42:
+
+- ``SIGNOFF PASS jg_tile: 28 passed``, recorded (``runs/signoff.csv``
+  unchanged for the tile);
+- ``SIGNOFF PASS jacamar_gemm: 30 passed; not applicable: frozen,
+  antenna, rebuilt, record``, recorded, in 41 minutes (DRC 2,352 s);
+- the project's own checks: scan flush of both levels, Vt mix, clock
+  trees, flat timing, floorplan and scan targets, reset check and IR sum,
+  each passing, and ``make`` ended with status 0.
+
+The top's release bars followed, ``-j 6``, from 02:42 to 03:23: ``SIGNOFF
+PASS jacamar_gemm: 31 passed; not applicable: frozen, antenna, rebuilt``,
+``record`` 20 of 20 items against the row just written, DRC 3 of 3 and the
+release faults among them. The tile's release bars had passed at 8f552ba
+(above), on the same tile layout. R4 thus passed every bar of the release,
+but its build was resumed at a later commit, so it is not counted as
+release 1.0.
+
+``make handoff handoff-check`` on R4 passed (see the integration notes).
+
+R5, commit 3aa355a
+------------------
+
+R5 is the release build: a fresh clone of commit 3aa355a, ``build/`` linked
+to an empty folder, started at 01:51:03 beside R4's resumed sign-off and
+release bars, with ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` (the
+sign-off runs with the command's default cores).
+
+- The tile was final and its four views written at 02:13, the same files as
+  R4's and T4's. ``SIGNOFF PASS jg_tile: 28 passed; not applicable:
+  frozen, macros, antenna, rebuilt, levels, record``, recorded
+  (``runs/signoff.csv`` unchanged for the tile), at 02:20. Its release
+  bars, ``-j 4``, ran beside the top's stages: ``SIGNOFF PASS jg_tile: 29
+  passed; not applicable: frozen, macros, antenna, rebuilt, levels``, at
+  02:37.
+- The top's detailed routing took 2,899 s with no violation and wrote
+  P17's and R4's ``8_route.odb`` (d425704abefe) and ``9_recover.odb``
+  (ca299ffcfdd9) byte for byte. Its global-route database again differed
+  by a few bytes (a799d6ee89af, 104,119,181 bytes). The ECO's guard passed
+  on P17's digest and its one detailed route ended with no violation
+  (2,152 s). The final database, GDS and netlist are R4's byte for byte
+  (``final.odb`` a154f79ba863, ``final.gds`` 99bf49432c46, ``final.v``
+  5c0dd740943c); the SPEF differs from R4's in its ``*DATE`` line only. The
+  top was final at 04:06.
+- ``SIGNOFF PASS jacamar_gemm: 30 passed; not applicable: frozen,
+  antenna, rebuilt, record``, recorded, at 04:32. The row it wrote in
+  ``runs/signoff.csv`` is R4's to the last digit.
+- The own checks passed, with R4's figures: scan flush of both levels
+  (``PASS``), Vt mix (``Vt mix PASS`` at both levels), clock trees
+  (``Clock tree PASS`` at SS and FF on both levels), flat timing (``FLAT
+  TIMING PASS``, the same table as R4's), floorplan and scan targets (0
+  faults at both levels), the reset check (``RESET CHECK PASS``) and the IR
+  sum (``IR SUM PASS``, 2.542% and 2.436%). ``make`` ended with status 0 at
+  04:32:32, 2 h 41 min after the start.
+- The top's release bars, ``signoff run signoff/jacamar_gemm.toml --release
+  -j 10``, from 04:32 to 05:01: ``SIGNOFF PASS jacamar_gemm: 31 passed; not
+  applicable: frozen, antenna, rebuilt``, with ``record`` 20 of 20 items
+  against the row just written and DRC 3 of 3 (1,694 s). ``make handoff
+  handoff-check`` ran beside them and passed with R4's figures.
+
+R5 is release 1.0: from the clean checkout of 3aa355a and an empty build
+folder, ``make signoff`` gave SIGNOFF PASS on ``jg_tile`` and then on
+``jacamar_gemm``, both recorded, and ``signoff run --release`` gave SIGNOFF
+PASS on both levels, with ``signoff/pending`` empty. Wall time from the
+empty folder to the last verdict: 3 h 10 min (01:51:03 to 05:01:27), on a
+machine shared with R4's runs for the first hour.
+
+Figures of the released layout
+------------------------------
+
+From the top's sign-off report (``build/signoff/jacamar_gemm/report.json``)
+and the own checks of R4, which R5 repeated figure for figure:
+
+==========================  ============================================
+item                        figure
+==========================  ============================================
+setup, SS                   +2.4 ps (func), +4,544.3 ps (shift)
+setup, TT and FF            +115.2 ps and +166.7 ps (func)
+hold, FF                    +3.8 ps in both modes
+hold, SS and TT             +16.7 ps and +10.7 ps in both modes
+``clk`` registers, SS       5,847, arrival 456.7 to 563.5 ps, mean 504.6
+``clk`` skew                106.7 ps (SS), 96.6 ps (TT), 89.6 ps (FF)
+power, dense workload, TT   113.5 mW (tiles 53.4, SRAMs 42.2, top cells 18.0)
+static IR drop at the top   2.444% VDD, 2.344% VSS (sum with the tile
+                            2.542% and 2.436%)
+DRC                         0 markers
+router violations           0
+wire length                 582,525 um, 369,673 vias
+top cells                   35,017 placed, 4,897.9 um2
+Vt mix, final               91.43% RVT, 7.74% LVT, 0.83% SLVT
+==========================  ============================================
+
+Flat timing of both levels (``make flat-timing``, ``FLAT TIMING PASS``):
+
+=====  ====  ========  =======  ===========
+mode   cor.  setup ps  hold ps  window pick
+=====  ====  ========  =======  ===========
+func   SS    +19.3     +16.7    +161.6
+func   FF    +186.6    +3.8     +569.9
+shift  SS    +4,529.8  +16.7    +9,161.6
+shift  FF    +4,708.3  +3.8     +9,569.9
+=====  ====  ========  =======  ===========
+
+The window pick loop is a single-cycle path: the flat timing's
+``func_ss.txt.pick_loop`` times the 16 registers of the loop at SS, worst
+first (excerpt, clock paths cut)::
+
+    pick loop worst 161.6 ps over 16 registers
+    Startpoint: u_window_pick.pending[3]$_SDFFCE_PN0P_
+    Endpoint: u_window_pick.pending[8]$_DFFE_PP_
+      Delay    Time   Description
+       4.55  519.21 ^ u_window_pick.pending[3]$_SDFFCE_PN0P_/CLK (SDFHx1_ASAP7_75t_R)
+     172.13  691.34 ^ u_window_pick.pending[3]$_SDFFCE_PN0P_/QN (SDFHx1_ASAP7_75t_R)
+      92.79  784.14 ^ place7612/Y (BUFx2_ASAP7_75t_R)
+      67.04  851.18 ^ _33727_/Y (AND3x1_ASAP7_75t_R)
+      49.98  901.15 ^ _33743_/Y (OA211x2_ASAP7_75t_R)
+      85.24  986.40 ^ _33752_/Y (AND5x1_ASAP7_75t_R)
+      91.10 1077.50 v _33906_/Y (AOI21x1_ASAP7_75t_R)
+      81.05 1158.55 v place4889/Y (BUFx2_ASAP7_75t_R)
+      46.64 1205.20 v _34061_/Y (AND2x2_ASAP7_75t_R)
+      16.41 1221.61 ^ _34088_/Y (NAND2x1_ASAP7_75t_R)
+      44.61 1266.22 ^ _34091_/Y (OA211x2_ASAP7_75t_R)
+      25.22 1291.44 ^ _34092_/Y (AO21x1_ASAP7_75t_R)
+       0.04 1291.48 ^ u_window_pick.pending[8]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+    1000.00 1000.00   clock clk (rise edge)
+       3.47 1448.58 ^ u_window_pick.pending[8]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     -30.00 1418.58   clock uncertainty
+      69.56 1488.14   clock reconvergence pessimism
+     -35.08 1453.05   library setup time
+             161.58   slack (MET)
+
+1,603 drivers were left out in each mode and corner, each driving no net
+with a load: 8 input ports and 1,595 dummy loads of the clock tree.
+
+Vt mix and standard-cell leakage (own report, macros apart):
+
+=====  ========================  ======  ======  =====  ===========  ===========
+level  database                  RVT     LVT     SLVT   leakage TT   leakage SS
+=====  ========================  ======  ======  =====  ===========  ===========
+tile   routed, before recovery   99.97%  0       0.03%  1.765 uW     24.28 uW
+tile   final                     100%    0       0      1.740 uW     24.13 uW
+top    routed, before recovery   90.61%  6.84%   2.55%  19.78 uW     181.6 uW
+top    final (after the ECO)     91.43%  7.74%   0.83%  14.86 uW     153.6 uW
+=====  ========================  ======  ======  =====  ===========  ===========
+
+The SRAMs add 773.4 uW at both corners. The tile's cells are 16,172 and
+the top's 33,281 before recovery and 35,017 on the final database.
+
+Not checked
+-----------
+
+- What the extra bytes of the global-route databases hold.

@@ -8,73 +8,54 @@ every K position at which both tokens are zero. It is built for ASAP7 at
 crossbar, the register file and six SRAMs, and eight hardened `jg_tile`
 copies hold the 256 multipliers. Peak throughput is 256 MACs a cycle.
 
-![Routed top, run P14 after its fifth ECO round (signed off)](runs/top_final.png)
+![Routed top of release 1.0, run R5 (signed off)](runs/top_final.png)
 
-Both levels have **SIGNOFF PASS**, each recorded in `runs/signoff.csv`:
-the tile in run T4 (rebuilt the same from an empty build folder in the
-clean builds P14 and P15 and signed off again), and the top in run P14
-after its fifth ECO round (commit 243f393; 30 checks passed, DRC and LVS
-among them). The top's last timing fixes were made by five scripted ECO
-rounds on P14's routed database, kept as one list, `flow/top/eco.changes`
-at that commit, that the final stage applies; see
-[runs/top_closure_5.rst](runs/top_closure_5.rst) and
-[runs/top_closure_6.rst](runs/top_closure_6.rst). Our own flat timing of
-both levels is met at SS and FF in both modes, and `signoff/pending` is
-empty. `signoff run --release` on both levels of that build folder also
-gives SIGNOFF PASS (29 and 31 checks), but that folder is not a clean
-build, so it is not release 1.0.
+**Release 1.0 is commit 3aa355a.** From a clean checkout with an empty
+build folder (run R5), `make signoff` gave **SIGNOFF PASS** on `jg_tile`
+(28 checks) and then on `jacamar_gemm` (30 checks, DRC and LVS among them),
+both recorded in `runs/signoff.csv`, and the project's own checks passed;
+`signoff run --release` then gave SIGNOFF PASS on both levels (29 and 31
+checks). `signoff/pending` is empty and `signoff lock` agrees with the
+locked limits. A second clean build (R4, commit 8f552ba, resumed at 3aa355a
+for its sign-off after a make rule fix that changed no stage's input) gave
+the same layout and the same verdicts. The record is
+[runs/release.rst](runs/release.rst).
 
-Still open: release 1.0, which needs `make signoff` and `signoff run
---release` from a clean checkout with an empty build folder. The clean
-builds P15 and P16 did not reproduce P14, because `optimize_mirroring`
-gave one of several results inside a stage's session; the flow now runs
-it in a fresh session of its own (commit caf5692). Two clean builds of
-that flow, P17 and P17b, gave the same databases up to the top's hold
-stage on global routes, where P17b stopped (from global routing on the
-same DEF and guides, in files a few bytes apart), and the tile's equal to
-T4's (see
-[runs/top_closure_7.rst](runs/top_closure_7.rst)). The committed ECO list,
-`flow/top/eco.changes`, is now P17's first three rounds as one list
-(commit 4df727c), written on P17's recovered top, whose digest
-`flow/top/eco.database` holds. Round 1 left sign-off setup 39.3 ps short
-on two endpoints from `scan_in[13]`; round 2 met setup and left FF hold
-1.5 ps short on one endpoint that it had not touched; round 3 adds hold
-cells at FF up to 8 ps. On P17, round 3 routed with no violation, its
-sign-off timing alone passes every mode and corner (setup +2.4 ps at SS,
-hold +3.8 ps at FF) and our flat timing is met; its full sign-off has not
-run. The release candidate R3, `make signoff` from an empty build folder
-at commit 4df727c, has signed off the tile (SIGNOFF PASS, 28 checks,
-recorded, and `--release` SIGNOFF PASS, 29 checks), and its top was in
-detailed routing when this was written. P14 after its fifth ECO round stays the
-signed-off layout, at commit 243f393. The RTL is frozen at commit f2e410c
+The top's last timing fixes are three scripted ECO rounds, written on the
+clean build P17 and kept as one list, `flow/top/eco.changes`, that the
+top's ECO stage applies to the recovered database after checking its
+digest (`flow/top/eco.database`); see
+[runs/top_closure_7.rst](runs/top_closure_7.rst). The clean builds repeat
+exactly at the fixed thread counts: R4 and R5 wrote P17's routed and
+recovered databases byte for byte. The RTL is frozen at commit f2e410c
 (see the specification, section Floorplan).
 
 ## Targets and results
 
 | target | specification | result | commit, run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded with `--record` (`runs/signoff.csv` unchanged); rebuilt from an empty build folder in P14, P15, P17 and P17b with the same database, netlist, GDS and views as T4, and signed off again in P17 | 6d1f275, T4; f283688, P14; 243f393, P15; 0d3b8a0, P17 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded with `--record`; DRC, LVS, routing, IR, power, bench, gate-level simulation and mutants pass | 243f393, P14 ECO round 5 |
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top +5.5 ps in func at SS, +115.1 ps at TT, +175.2 ps at FF (sign-off) | T4; 243f393, P14 ECO round 5 |
-| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top +3.3 ps at FF and +8.1 ps at TT in both modes, +12.3 ps at SS in shift and +15.5 ps in func (sign-off) | T4; 243f393, P14 ECO round 5 |
-| window pick | one cycle | +160.9 ps, a single-cycle path in the flat timing of the routed levels at SS (excerpt in [runs/top_closure_6.rst](runs/top_closure_6.rst)) | 243f393, P14 ECO round 5, flat timing |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded with `--record` (`runs/signoff.csv` unchanged), and `--release` SIGNOFF PASS, 29 checks; the same database, netlist, GDS and views as T4 | 3aa355a, R5 (release 1.0); 6d1f275, T4 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded with `--record`; DRC, LVS, routing, IR, power, bench, gate-level simulation and mutants pass; `--release` SIGNOFF PASS, 31 checks | 3aa355a, R5 (release 1.0) |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top +2.4 ps in func at SS (`scan_in[15]` into `u_tile3`), +115.2 ps at TT, +166.7 ps at FF (sign-off) | 3aa355a, R5 |
+| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top +3.8 ps at FF, +10.7 ps at TT and +16.7 ps at SS in both modes (sign-off) | 3aa355a, R5 |
+| window pick | one cycle | +161.6 ps, a single-cycle path over the loop's 16 registers in the flat timing of the routed levels at SS (excerpt in [runs/release.rst](runs/release.rst)) | 3aa355a, R4 flat timing |
 | activation read to accumulator | at most 12 cycles | 10 cycles, the bench figure `read_to_accumulator_cycles` of `test=directed`, from `r_valid` at t0+13+W | 39dbcac, bench of runs/bench_resets.rst |
 | dense throughput | at least 0.95 of 64 C MACs a cycle | 250.50 MACs a cycle, 0.979 at C = 4 | f2e410c, `test=workload` |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 100% RVT; top 93.66% RVT, 6.11% LVT, 0.23% SLVT on the final database, with setup and hold met at sign-off (own Vt report) | T4; 243f393, P14 ECO round 5 |
-| leakage | reported before and after recovery | standard cells at TT: tile 1.765 uW before, 1.740 uW after; top 19.80 uW before (routed), 12.14 uW on the final database (at SS 182.5 and 135.2 uW; the SRAMs add 773 uW) | T4; 243f393, P14 ECO round 5 |
-| IR sum of both levels | 3% a rail | 2.542% (VDD), 2.432% (VSS), `scripts/ir_sum.py` | T4 and 243f393, P14 ECO round 5 |
-| utilization on the scan netlist | tile 58%, top 52% on the L | tile 57.94%, top 51.96% (own measure, `make floorplan-check`) | T4; 243f393, P14 ECO round 5 |
-| channel between tile rows | at most 10 um | 10.0 um | P8 |
-| static IR drop per rail | 0.5% tile, 2.5% top, 3% in all | tile 0.098% (VDD), 0.092% (VSS); top 2.444% (VDD), 2.340% (VSS) fed at the NPU's bumps | T4; 243f393, P14 ECO round 5 |
-| scan chains | 4 a tile, 32 at the top, flushed | tile 4 chains of 362 and 363 flops pass the flush (491 cycles); top 32 chains of 187 or 188 top flops behind a tile chain, 14 lock-up latches, all pass the flush (678 cycles) | T4; 243f393, P14 ECO round 5 |
-| flat timing, both levels | met at SS and FF, both modes | **met**: func SS setup +14.0 ps, func FF hold +3.3 ps, shift SS hold +12.3 ps, shift FF hold +3.3 ps (`make flat-timing`: FLAT TIMING PASS); complete, with 1,603 drivers that drive no net left out and counted | 243f393, P14 ECO round 5 |
-| bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 12 of 12 runs, resets at their minimum length in [runs/bench_resets.rst](runs/bench_resets.rst); lines 100%, branches 99.3%; top 30 of 30 and 20 of 20 caught; tile 30 of 30 and 19 of 20, survivor 94 argued equivalent in [runs/mutant_94.rst](runs/mutant_94.rst) | 39dbcac, bench of runs/bench_resets.rst |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +5.5 ps at SS) | 243f393, P14 ECO round 5 |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 100% RVT; top 91.43% RVT, 7.74% LVT, 0.83% SLVT on the final database, with setup and hold met at sign-off (own Vt report; before recovery 90.61%, 6.84%, 2.55%) | 3aa355a, R4 |
+| leakage | reported before and after recovery | standard cells at TT: tile 1.765 uW before, 1.740 uW after; top 19.78 uW before (routed), 14.86 uW on the final database (at SS 181.6 and 153.6 uW; the SRAMs add 773 uW); table in [runs/release.rst](runs/release.rst) | 3aa355a, R4 |
+| IR sum of both levels | 3% a rail | 2.542% (VDD), 2.436% (VSS), `scripts/ir_sum.py` | 3aa355a, R4 |
+| utilization on the scan netlist | tile 58%, top 52% on the L | tile 57.94%, top 51.96% (own measure, `make floorplan-check`) | 3aa355a, R4 |
+| channel between tile rows | at most 10 um | 10.0 um between the rows of each arm (106.64 to 116.64 um and 251.16 to 261.16 um in y), read from the final database by an OpenROAD session | 3aa355a, R4; 962b0e5, P8 |
+| static IR drop per rail | 0.5% tile, 2.5% top, 3% in all | tile 0.098% (VDD), 0.092% (VSS); top 2.444% (VDD), 2.344% (VSS) fed at the NPU's bumps | 3aa355a, R5 |
+| scan chains | 4 a tile, 32 at the top, flushed | tile 4 chains of 362 and 363 flops pass the flush (491 cycles); top 32 chains of 187 or 188 top flops behind a tile chain, 14 lock-up latches, all pass the flush (678 cycles) | 3aa355a, R4 |
+| flat timing, both levels | met at SS and FF, both modes | **met**: func SS setup +19.3 ps, func FF hold +3.8 ps, shift SS hold +16.7 ps, shift FF hold +3.8 ps (`make flat-timing`: FLAT TIMING PASS); complete, with 1,603 drivers that drive no net left out and counted | 3aa355a, R4 |
+| bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 12 of 12 runs, resets at their minimum length in [runs/bench_resets.rst](runs/bench_resets.rst); lines 100%, branches 99.3%; top 30 of 30 and 20 of 20 caught; tile 30 of 30 and 19 of 20, survivor 94 argued equivalent in [runs/mutant_94.rst](runs/mutant_94.rst) | 3aa355a, R4 sign-off; 39dbcac, bench of runs/bench_resets.rst |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +8.8 ps at SS) | 3aa355a, R4 and R5 |
 | four-state reset check | no control output unknown after reset | passes (`make reset-check`) | f2e410c, CI |
-| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout with an empty build folder, nothing open | **open**: `signoff run --release` passes on both levels of P14 after ECO round 5 (29 and 31 checks), which is not a clean build; the clean builds P17 and P17b of the current flow agree up to the top's hold stage on global routes, the three ECO rounds written on P17 (one list) pass sign-off timing and flat timing on P17, and the release candidate R3 from an empty build folder at 4df727c has signed off the tile with `--release`, its top not yet built | 243f393, P14 ECO round 5; 4df727c, P17 E3 and R3 |
+| release 1.0 | `make signoff` and `signoff run --release` from a clean checkout with an empty build folder, nothing open | **released**: R5 from an empty build folder, `make signoff` SIGNOFF PASS on both levels (recorded) and `signoff run --release` SIGNOFF PASS on both (29 and 31 checks); R4 gave the same layout ([runs/release.rst](runs/release.rst)) | 3aa355a, R5 |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). `signoff/pending`,
-the list of open sign-off items, is empty; release 1.0 is open (see above).
+the list of open sign-off items, is empty.
 
 ## Tools
 
