@@ -378,8 +378,10 @@ ours swaps them for ``SDFH`` cells, since ``scan_replace`` fails on ASAP7.
 The chains invert at each flop because ``SDFH`` has only QN. Each tile has
 four chains, stitched by location at its own level. The top has 32 chains on
 ``scan_in[31:0]`` and ``scan_out[31:0]``, each made of one tile chain and a
-share of the top's own flops. A lock-up latch stands wherever a chain passes
-from the ``cfg_clk`` branch to the ``clk`` branch.
+share of the top's own flops. Within a chain's share, the flops of one clock
+gate follow one another, so that few scan hops cross between gated
+subtrees, which would need hold cells. A lock-up latch stands wherever a
+chain passes from the ``cfg_clk`` branch to the ``clk`` branch.
 
 ``scan_en`` drives the test enable of every clock gate, so every gated clock
 runs during shift. ``test_mode`` bypasses the reset synchronizers, so the

@@ -51,6 +51,39 @@ proc tile_chain_output {block port} {
   utl::error FLW 713 "Scan input [$port getName] reaches no tile chain."
 }
 
+# CLOCK GROUPS
+# A flop's group is the driver of its clock net before the tree: a clock gate,
+# or the port for the ungated flops. A hop between two groups shares only
+# the trunk, and the derates on the rest of both trees ask it for about 30 ps
+# of hold at FF (run R5: 1,807 of the 2,546 hold misses after the tree). Each
+# band therefore takes its groups one after the other, in the order in which
+# the band's walk first meets them, and walks each group in that order. The
+# group of the walk's last flop goes last, so that the chain still ends next
+# to its scan output, whose budget is that of a result port.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc group_by_clock {insts} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [clock_group $inst] $inst
+  }
+  if {[llength $insts]} {
+    set last [clock_group [lindex $insts end]]
+    set tail [dict get $groups $last]
+    dict unset groups $last
+    dict set groups $last $tail
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 proc stitch_top_chains {in_bus out_bus column_width cfg_flops latch_master report} {
   set block [ord::get_db_block]
   set inputs [bus_bits $block $in_bus]
@@ -154,6 +187,8 @@ proc stitch_top_chains {in_bus out_bus column_width cfg_flops latch_master repor
         set core_flops [lreverse $core_flops]
       }
     }
+    set cfg_band [group_by_clock $cfg_band]
+    set core_flops [group_by_clock $core_flops]
     set net [output_net $block $iterm]
     set order {}
     set length 0

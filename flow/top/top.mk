@@ -350,6 +350,13 @@ bumps: $(TOP)/3_pdn.odb
 top-report: $(TOP)/5_place.odb
 	$(call top-openroad,report,flow/top/place_report.tcl,$(TOP)/5_place.odb,,$(TOP_CORNERS))
 
+# Hold endpoints after the tree, before its hold repair, at SS and FF, by
+# the clock groups of launch and capture (reports/hold_groups_*.txt).
+.PHONY: top-hold-groups
+top-hold-groups: $(TOP)/6_cts.odb
+	HOLD_LIMIT=$(TOP_HOLD_MARGIN) CLOCK_TREE_BUILT=1 $(call top-openroad,hold_groups_ss,flow/top/hold_groups.tcl,$<,,ss)
+	HOLD_LIMIT=$(TOP_HOLD_MARGIN) CLOCK_TREE_BUILT=1 $(call top-openroad,hold_groups_ff,flow/top/hold_groups.tcl,$<,,ff)
+
 # One colour a top-level module; the tiles and SRAMs show as macros.
 top-picture: $(TOP)/5_place.odb
 	$(call picture,$<,$(TOP)/reports/place.png,M9,.)
