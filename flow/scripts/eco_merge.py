@@ -37,8 +37,9 @@ def merge(paths, skip=None):
                 skip[tuple(words)] -= 1
                 continue
             verb = words[0]
+            # A buffer may name the load pins that it takes.
             if verb not in ("resize", "swap_vt", "buffer", "hold", "repeater") \
-                    or len(words) != (5 if verb == "repeater" else 3):
+                    or (len(words) < 3 if verb == "buffer" else len(words) != (5 if verb == "repeater" else 3)):
                 sys.exit(f"{path}:{number}: cannot merge '{line}'")
             target = words[1]
             if verb == "repeater":
@@ -107,7 +108,7 @@ def extend(base_path, made, changes):
             # A repeater is a new cell on the net it names, whichever round made the net.
             appended.append(line)
             continue
-        verb, target, value = words
+        verb, target, value = words[:3]
         if target.startswith("eco_") or target.split("/")[0].startswith("eco_"):
             # A cell or net of the earlier round: its line takes the new master.
             if verb == "hold" or target not in made:
