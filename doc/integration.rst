@@ -13,6 +13,11 @@ layout. The tile's layout is also that of run T4. The figures below name
 their run; those of the macro marked P11 are from an earlier, unsigned run
 and have not been measured again.
 
+The line after release 1.0 stitches the macro's scan chains by clock group
+(run P18, `Top closure, eighth pass <../runs/top_closure_8.rst>`_). Its
+layout, chain order, hold cells and clock arrivals differ from release
+1.0's, and the figures below do not describe it.
+
 Views
 -----
 

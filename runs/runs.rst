@@ -453,3 +453,58 @@ the sign-off figures of a routed level are in its record.
      - 0
      - 4,898 (top)
      - `Release 1.0 <release.rst>`_
+   * - S1
+     - 2d3b54a with the first stitch by clock group (not committed)
+     - jacamar_gemm, from R5's build folder at placement
+     - global route; stopped: ``scan_out[9]`` at -66.6 ps, chains ending away from their scan outputs
+     - -66.6 (global routes)
+     - -1,531.9
+     - 
+     - 
+     - 
+     - 
+     - `Top closure, eighth pass <top_closure_8.rst>`_
+   * - P18
+     - 5063ee5
+     - jacamar_gemm, from R5's build folder at placement (tile and earlier stages R5's)
+     - recovered database, routed with no violation; 1,241 hold buffers from the flow against R5's 3,136
+     - -59.2 (flow, after recovery)
+     - -11,814.0
+     - -20.2 (SS, flow)
+     - 0
+     - 0
+     - 4,615 (after global routing)
+     - `Top closure, eighth pass <top_closure_8.rst>`_
+   * - P18 E1
+     - 5063ee5's flow, round 1 list (2,779 lines)
+     - jacamar_gemm, ECO round 1 on P18
+     - final stage; sign-off timing 34 of 36 items
+     - +5.2 (sign-off, SS)
+     - 
+     - -3.3 (sign-off)
+     - 
+     - 0
+     - 
+     - `Top closure, eighth pass <top_closure_8.rst>`_
+   * - P18 E2
+     - 5063ee5
+     - jacamar_gemm, ECO round 2 on P18 (2,796 lines)
+     - SIGNOFF FAIL, 29 passed; ``electrical``: 2 pins at 338.8 and 337.3 ps (limit 320)
+     - +8.7 (sign-off, SS)
+     - 
+     - +8.0 (sign-off)
+     - 
+     - 0
+     - 
+     - `Top closure, eighth pass <top_closure_8.rst>`_
+   * - P18 E3
+     - 665c457
+     - jacamar_gemm, ECO round 3 on P18 (2,800 lines)
+     - top SIGNOFF PASS (30 checks, recorded); own checks pass (flat timing, scan flush, Vt mix, clock trees, floorplan, reset check, IR sum); 2,840 hold cells against R5's 4,813
+     - +17.9 (sign-off, SS)
+     - 
+     - +8.0 (sign-off)
+     - 
+     - 0
+     - 4,738 (top)
+     - `Top closure, eighth pass <top_closure_8.rst>`_
