@@ -174,6 +174,12 @@ leakage, standard cells, TT     14.86 uW            13.59 uW
 ``clk`` skew, SS (own report)   106.7 ps            140.4 ps
 ==============================  ==================  ==================
 
+``make handoff handoff-check`` on P18 passed (``HANDOFF CHECK PASS``, LEF
+NOTCH PASS): in a fresh session on the hand-off files at SS the macro read
+setup +18.0 ps and hold +17.8 ps in func, hold +17.8 ps in shift, with no
+unconstrained endpoint. The integration notes still describe release 1.0's
+views.
+
 The flat timing's worst setup path runs from the last flop of chain 6
 (``u_bank_xbar.g_slot[0].weight_q[48]``) to ``scan_out[6]`` against its
 500 ps output budget, and the sign-off reads every path at +17.9 ps or
@@ -204,5 +210,4 @@ Not checked
   placement on run again; no build of commit 665c457 from an empty build
   folder has been run, and ``signoff run --release`` has not been run on
   it. Release 1.0 stays commit 3aa355a.
-- ``make handoff`` and ``make handoff-check`` were not run on P18.
 - The east register tree's late leaves were not changed.
