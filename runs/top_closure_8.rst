@@ -207,7 +207,12 @@ Not checked
 -----------
 
 - P18 ran from a copy of R5's build folder with the top's stages from
-  placement on run again; no build of commit 665c457 from an empty build
-  folder has been run, and ``signoff run --release`` has not been run on
-  it. Release 1.0 stays commit 3aa355a.
+  placement on run again. R6, a build of commit 1688c12 from an empty
+  build folder, started at the end of this pass: its tile signed off (28
+  checks, the tile's GDS and SS view those of T4), and the top's databases
+  up to the tree's hold stage equal P18's byte for byte (``5_place.odb``
+  e5a4d3ecc358, ``6_cts.odb`` 6f86c8a53161, ``6_hold.odb`` e507e8da0200).
+  R6 was in global routing when this record was written; its ECO, the
+  top's sign-off and ``signoff run --release`` have not run. Release 1.0
+  stays commit 3aa355a.
 - The east register tree's late leaves were not changed.
