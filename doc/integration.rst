@@ -5,18 +5,17 @@ Jacamar-GEMM is delivered as one hardened macro, ``jacamar_gemm``, that the
 NPU places four times. The macro is L-shaped. Its north-east quarter is left
 to the NPU's shared DMA engine and holds no cell, wire, pin or strap of ours.
 
-Release 1.0 is the clean build R5 of commit 3aa355a: ``make signoff`` from
+Release 1.1 is the clean build R9 of commit 5af25c1: ``make signoff`` from
 an empty build folder gave SIGNOFF PASS on the tile and then on the macro,
 both recorded, and ``signoff run --release`` passed on both levels (see
-`Release 1.0 <../runs/release.rst>`_). The clean build R4 gave the same
-layout. The tile's layout is also that of run T4. The figures below name
-their run; those of the macro marked P11 are from an earlier, unsigned run
-and have not been measured again.
-
-The line after release 1.0 stitches the macro's scan chains by clock group
-(run P18, `Top closure, eighth pass <../runs/top_closure_8.rst>`_). Its
-layout, chain order, hold cells and clock arrivals differ from release
-1.0's, and the figures below do not describe it.
+`Release 1.1 <../runs/release.rst>`_). Its layout is that of run P18 after
+the ECO round F5, byte for byte, and its tile that of release 1.0 (3aa355a,
+runs R4 and R5) and of run T4. The figures below name their run; those of
+the macro marked P11 are from an earlier, unsigned run and have not been
+measured again. Release 1.1 differs from release 1.0 in the macro's scan
+chains, stitched by clock group, and in the ECO that closes its timing, so
+its layout, chain order, hold cells and clock arrivals are not release
+1.0's.
 
 Views
 -----
@@ -86,18 +85,18 @@ either fails:
   reports the worst setup and hold slack at SS but does not fail on a
   negative slack.
 
-``make handoff`` wrote every view from the release layout, in run R4 and
-again in R5, and ``make handoff-check`` passed on them each time (HANDOFF
-CHECK PASS, LEF NOTCH PASS). The SDC check's four sessions at SS read the
-same in both runs:
+``make handoff`` wrote every view from the layout of release 1.1 in run R9,
+and ``make handoff-check`` passed on them (HANDOFF CHECK PASS, LEF NOTCH
+PASS), as it had on release 1.0's in R4 and R5. The SDC check's four
+sessions at SS read, in R9:
 
 =============  =====  =============  ========  =======
 level          mode   unconstrained  setup ps  hold ps
 =============  =====  =============  ========  =======
 jg_tile        func   0              +26.1     +19.9
 jg_tile        shift  0              +8,713.3  +19.9
-jacamar_gemm   func   0              +8.8      +16.7
-jacamar_gemm   shift  0              +3,024.4  +16.7
+jacamar_gemm   func   0              +17.9     +17.2
+jacamar_gemm   shift  0              +3,042.4  +17.2
 =============  =====  =============  ========  =======
 
 The shift SDC holds the registers' SE pins at 1 rather than ``scan_en``:
@@ -106,9 +105,10 @@ clock gate, and an earlier run of the check (H2, on P11) found 2,048 (tile)
 and 28,385 (top) unconstrained endpoints before the change. The tile's
 shift setup is set by the ``scan_en`` paths into the clock gates. The
 check reports the worst slack at SS and does not judge TT or FF. The
-macro's func setup reads +8.8 ps here and +2.4 ps at sign-off, whose
-worst path starts at the port ``scan_in[15]``; the difference was not
-traced path by path.
+macro's func setup reads +17.9 ps here and +12.1 ps at sign-off, whose
+worst path starts at the port ``scan_in[12]``; the difference was not
+traced path by path. The tile's rows are those of R4 and R5, on the same
+tile.
 
 Pins and layers
 ---------------
@@ -132,9 +132,10 @@ obstructions a layer (32 in all) and no pin in the notch.
 ``scripts/check_lef_notch.py`` parses the LEF and fails on every pin or
 obstruction shape that overlaps the notch (half the width and half the
 height given by SIZE, from the north-east corner) and on any statement it
-cannot read. It passed on the LEF of the release layout, R4 (850
-shapes, none in the notch), and before on the LEF of run P8 (run H1), with
-0 shapes in the notch against 16 before the cut.
+cannot read. It passed on the LEF of release 1.1's layout, R9 (850
+shapes, none in the notch), on release 1.0's (R4, 850 shapes), and before
+on the LEF of run P8 (run H1), with 0 shapes in the notch against 16
+before the cut.
 
 Clocks
 ------
@@ -166,7 +167,7 @@ SPEF, with the flow SDC, because with several corners in one session the
 generated clock takes the slow corner's source latency at the fast corner
 too. Figures are min / mean / max in ps.
 
-The tile, run T4 (the same layout in R4 and R5), 1,450 registers:
+The tile, run T4 (the same layout in R4, R5 and R9), 1,450 registers:
 
 ======  ===========================
 corner  clk arrival at the registers
@@ -176,24 +177,27 @@ TT      154.7 / 159.5 / 172.6
 FF      116.8 / 121.0 / 132.3
 ======  ===========================
 
-The macro, the release layout (run R4), with the tile's Liberty views and
+The macro, the layout of release 1.1 (run R9), with the tile's Liberty views and
 the SRAMs' typical view at every corner, each corner in a session of its
 own (SS and FF from ``make clock-report``, TT from the same script at TT):
 
 =======================  =====  =====================  =====================  =====================
 sinks                    count  SS                     TT                     FF
 =======================  =====  =====================  =====================  =====================
-``clk`` registers        5,847  456.7 / 504.6 / 563.5  340.2 / 379.0 / 436.7  274.6 / 307.5 / 364.3
-``cfg_clk`` registers    156    452.2 / 460.4 / 477.7  330.6 / 337.5 / 349.1  262.1 / 268.5 / 277.1
-tile ``clk`` pins        8      253.9 / 267.9 / 282.6  186.7 / 201.8 / 216.6  149.3 / 164.6 / 179.2
-SRAM ``clk`` pins        6      413.8 / 419.2 / 433.3  303.5 / 310.2 / 329.9  239.6 / 247.1 / 270.1
+``clk`` registers        5,847  467.0 / 515.6 / 607.2  352.4 / 387.4 / 471.1  284.8 / 314.4 / 393.2
+``cfg_clk`` registers    156    450.9 / 459.7 / 476.6  329.9 / 337.3 / 348.1  261.8 / 268.5 / 276.5
+tile ``clk`` pins        8      252.3 / 280.8 / 309.5  185.5 / 212.3 / 238.5  148.3 / 173.8 / 198.4
+SRAM ``clk`` pins        6      404.9 / 422.8 / 437.7  299.5 / 313.2 / 332.3  238.0 / 249.8 / 271.3
 =======================  =====  =====================  =====================  =====================
 
 The register counts are the top's own. A tile pin is balanced to arrive
 early by the tile's own insertion delay (229.2 ps at SS), so that the
-tile's registers line up with the top's. The latest registers (563.5 ps at
+tile's registers line up with the top's. The latest registers (607.2 ps at
 SS) are the collector's, behind the east register tree, whose paths into
-it are timed with that skew. The sign-off's port skew and clock checks
+it are timed with that skew. Most of the spread comes from routing: the
+tree is balanced on placement parasitics, and the routed groups' mean
+arrivals lie from 59 ps before to 34 ps after that estimate at SS (see
+`Top closure, eleventh pass <../runs/top_closure_11.rst>`_). The sign-off's port skew and clock checks
 pass on this layout.
 
 Resets
@@ -226,7 +230,7 @@ and the first AXI4-Lite read six, because the slave raises
 ``test=reset_length`` and ``test=resets`` run every reset at exactly 8
 cycles, alone, together and mid-traffic, with releases stepped across the
 ``clk`` and ``cfg_clk`` edges. Both passed in the bench and gate-level
-checks of the macro's sign-off in the release builds (R4 and R5), on the
+checks of the macro's sign-off in the release builds (R4, R5 and R9), on the
 synthesized and the final netlists.
 
 With ``test_mode`` at 1 the resets bypass their synchronizers and reach the
@@ -243,7 +247,7 @@ flops are ``SDFH`` cells with QN only, so the data inverts at each flop.
 level        chains  length                                           run
 ===========  ======  ===============================================  ===
 ``jg_tile``  4       362, 363, 362 and 363 flops (1,450)              T4
-top          32      tile chain plus 187 top flops (188 in chain 28)  R4 
+top          32      tile chain plus 187 top flops (188 in chain 28)  R9 
 ===========  ======  ===============================================  ===
 
 Chain ``i`` of the macro runs from ``scan_in[i]`` through chain ``i mod 4``
@@ -251,9 +255,10 @@ of tile ``i div 4``, then through a band of the top's own flops to
 ``scan_out[i]``. A chain therefore holds 549 or 550 flops, and the macro
 17,585 scan flops. A ``DLLx1`` lock-up latch (``scan_lockup_*``) stands
 wherever a chain passes from the ``cfg_clk`` branch to the ``clk`` branch.
-R4 has 14 of them, on chains 4 to 10, 12 to 15, 19, 30 and 31. The scan
-flush (``make scan-flush``) shifted all 32 chains of R4's final netlist in
-678 cycles, and the tile's 4 chains in 491.
+R9 has 14 of them, on chains 4 to 10, 12 to 15, 19, 30 and 31, as R4 had;
+its top flops are stitched by clock group. The scan flush (``make
+scan-flush``) shifted all 32 chains of R9's final netlist in 678 cycles,
+and the tile's 4 chains in 491.
 
 In shift ``scan_en`` and ``test_mode`` are held at 1, ``clk`` runs at
 10 ns, and ``cfg_clk`` is ``clk`` itself through the open gate. Every
@@ -287,10 +292,10 @@ without cell delays, so glitch power is left out.
 item                                   run    power (mW)
 =====================================  =====  ==========
 ``jg_tile``                            T4     6.671
-macro in all                           R4     113.5
-of which the 8 tiles at 6.671 each     R4     53.4
-of which the 6 SRAMs                   R4     42.2
-of which the top's standard cells      R4     18.0
+macro in all                           R9     113.6
+of which the 8 tiles at 6.671 each     R9     53.4
+of which the 6 SRAMs                   R9     42.2
+of which the top's standard cells      R9     18.0
 =====================================  =====  ==========
 
 The SRAMs count at their Liberty power (18.2 mW) plus the specification's
@@ -302,10 +307,10 @@ The static drop limit of 3% a rail is split into 0.5% inside a tile and 2.5%
 at the top, because the drops add. The analysis runs at 0.70 V.
 
 ====  =====================  =============================  ==============
-rail  tile, T4 (share 0.5%)  top, R4 (share 2.5%)           sum (limit 3%)
+rail  tile, T4 (share 0.5%)  top, R9 (share 2.5%)           sum (limit 3%)
 ====  =====================  =============================  ==============
-VDD   0.098% (0.68 mV)       2.444% (17.1 mV)               2.542%
-VSS   0.092% (0.64 mV)       2.344% (16.4 mV)               2.436%
+VDD   0.098% (0.68 mV)       2.444% (17.1 mV)               2.541%
+VSS   0.092% (0.64 mV)       2.339% (16.4 mV)               2.431%
 ====  =====================  =============================  ==============
 
 The sums are from ``scripts/ir_sum.py`` on the two sign-off reports, which
@@ -316,9 +321,9 @@ Vt mix and leakage
 ------------------
 
 Standard cells of each level by threshold flavour, and their leakage at TT
-and SS, from the own Vt report (``make vt-report``) on the release layout
-(run R4, the same as R5's): before recovery on the routed database, and
-after it on the final one. Well taps, end caps, fillers and decaps are not
+and SS, from the own Vt report (``make vt-report``) on the layout of
+release 1.1 (run R9; the tile's is that of R4 and R5): before recovery on
+the routed database, and after it on the final one. Well taps, end caps, fillers and decaps are not
 counted; the SRAMs add 773.4 uW at both corners. The slack after recovery
 is the sign-off's.
 
@@ -327,8 +332,8 @@ level  database                 RVT     LVT     SLVT   leak. TT    leak. SS    s
 =====  =======================  ======  ======  =====  ==========  ==========  =============  =============
 tile   routed, before recovery  99.97%  0       0.03%  1.765 uW    24.28 uW
 tile   final                    100%    0       0      1.740 uW    24.13 uW    +26.1 ps       +4.9 ps
-top    routed, before recovery  90.61%  6.84%   2.55%  19.78 uW    181.6 uW
-top    final, after the ECO     91.43%  7.74%   0.83%  14.86 uW    153.6 uW    +2.4 ps        +3.8 ps
+top    routed, before recovery  89.57%  7.62%   2.81%  21.37 uW    191.3 uW
+top    final, after the ECO     90.70%  8.70%   0.60%  13.50 uW    144.3 uW    +12.1 ps       +5.2 ps
 =====  =======================  ======  ======  =====  ==========  ==========  =============  =============
 
 The requirement is at most 25% SLVT and at least 35% RVT after recovery,
@@ -560,7 +565,8 @@ Handing off an ECO
 and make its final stage read ``eco/final.odb`` in place of the recovered
 database, so that the GDS, the tile's views, the top and the hand-off
 views follow from the ECO. The tile reads none by default. The top reads
-``flow/top/eco.changes``, the committed list of P17's three rounds, and
+``flow/top/eco.changes``, the committed list of P18's rounds F4 and F5
+(release 1.0 kept P17's three rounds), and
 ``TOP_ECO_CHANGES=`` leaves it out::
 
     make handoff TILE_ECO_CHANGES=eco/jg_tile.changes
@@ -582,20 +588,20 @@ as the ECO's own views. ``ECO_CHANGES`` alone serves only ``tile-eco`` and
 Known limits
 ------------
 
-Both levels sign off in the release builds R4 and R5 (see `Release 1.0
+Both levels sign off in the release build R9 (see `Release 1.1
 <../runs/release.rst>`_): the tile with 28 checks passed and the macro with
 30, and the release bars on both. The sign-off's timing figures of the
 macro:
 
 =======================  ==============================================  =========
-item                     release layout, sign-off                        limit
+item                     release 1.1, sign-off                           limit
 =======================  ==============================================  =========
-setup, func SS           +2.4 ps (``scan_in[15]`` into ``u_tile3``)      0
-hold, FF (both modes)    +3.8 ps (``issue_weight[854]``)                 0
+setup, func SS           +12.1 ps (``scan_in[12]`` into ``u_tile3``)     0
+hold, FF (both modes)    +5.2 ps (``issue_weight[848]``)                 0
 slew                     met at every mode and corner                    320 ps
 =======================  ==============================================  =========
 
-Setup at SS and hold at FF have less than 4 ps in hand, so a change of
+Hold at FF has 5.2 ps in hand and setup at SS 12.1 ps, so a change of
 layout needs the closure's ECO lists again (see ECOs above).
 
 Other limits of the delivery:
@@ -605,9 +611,9 @@ Other limits of the delivery:
   view and are estimates.
 - The hand-off port delays are measured at SS. Port hold at FF must be
   judged with arrivals measured at FF.
-- Flat timing across both levels (``make flat-timing``) on the release
-  layout is met at SS and FF in both modes: func SS setup +19.3 ps, func FF
-  hold +3.8 ps, shift SS hold +16.7 ps, shift FF hold +3.8 ps. A tile's
+- Flat timing across both levels (``make flat-timing``) on the layout of
+  release 1.1 is met at SS and FF in both modes: func SS setup +4.3 ps,
+  func FF hold +5.2 ps, shift SS hold +17.2 ps, shift FF hold +5.0 ps. A tile's
   scan-out into a top flop's SI pin reads 4 to 6 ps worse flat than through
   the tile's view; the ECO lists give such pins 14 ps of margin.
 - The top's flow repeats exactly from one build to the next only at the
@@ -618,5 +624,8 @@ Other limits of the delivery:
   constraints or the flow before the ECO therefore needs the lists written
   again on the new build (``make top-eco-list``, in rounds) with their
   digest (``make top-eco-digest``).
-- The top is 91.43% RVT and 0.83% SLVT on its final database in the
-  release layout (the tile 100% RVT), with setup and hold met at sign-off.
+- The top is 90.70% RVT and 0.60% SLVT on its final database in release
+  1.1 (the tile 100% RVT), with setup and hold met at sign-off.
+- The top holds 1,594 hold cells; the clock tree is balanced on placement
+  parasitics and routes up to 60 ps a group away from that balance (see
+  Clocks above).

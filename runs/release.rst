@@ -1,5 +1,185 @@
+Releases
+========
+
+Each release is ``make signoff`` and then ``signoff run --release`` on both
+levels, from a clean checkout with an empty build folder, with nothing
+open. Release 1.1 (R9) is the current one; release 1.0 (R4 and R5) follows
+it below.
+
+Release 1.1: the clean build R9
+-------------------------------
+
+Release 1.1 is commit 5af25c1, built as release 1.0 was: a fresh clone of
+``main`` at that commit, ``build/`` linked to an empty folder, and::
+
+    make -k -j2 signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/jg_tile.toml --release -j 4 --out build/signoff_release/jg_tile
+    signoff run signoff/jacamar_gemm.toml --release -j 10 --out build/signoff_release/jacamar_gemm
+    make handoff handoff-check
+
+Each stage ran on 4 threads, detailed routing and the top's ECO on 8; the
+sign-off runs of ``make signoff`` took the command's default cores. Its
+flow files are those of commit 1bbfde7 (5af25c1 adds records only): the top's
+scan chains stitched by clock group (665c457), the ECO lists' reference
+register and hold cells by size, and ``flow/top/eco.changes`` holding P18's
+list of rounds F4 and F5 with the digest of P18's recovered database.
+Other runs shared the machine: S6a, S6b and S7 of `Top closure, eleventh
+pass <top_closure_11.rst>`_, four threads each up to global routing, and
+S7's detailed routing on eight threads beside R9's sign-off and release
+bars.
+
+R9 started at 22:24:17. Each stage's output named below by MD5 (first 12
+digits), against P18's, the build that rounds F1 to F5 were written on:
+
+===============================  ============  ============
+output                           P18           R9
+===============================  ============  ============
+tile ``5_place.odb``             23eb41057725  23eb41057725
+tile ``8_route.odb``             cbc112c196e0  cbc112c196e0
+tile ``final.gds``               58eecc7ec498  58eecc7ec498
+tile ``jg_tile_ss.lib``          4dc673c290cf  4dc673c290cf
+top ``1_synth.v``                9293da7ac8a5  9293da7ac8a5
+top ``5_place.odb``              e5a4d3ecc358  e5a4d3ecc358
+top ``6_cts.odb``                6f86c8a53161  6f86c8a53161
+top ``6_hold.odb``               e507e8da0200  e507e8da0200
+top ``7_groute.odb``             ad41073bb95d  e774f011e662
+top ``7_hold.odb``               830a890fd119  8e31f4fbd030
+top ``8_route.odb``              15539df85d12  15539df85d12
+top ``9_recover.odb``            6885003680b0  6885003680b0
+===============================  ============  ============
+
+As in R4 and R5, the global-route databases differ in a few bytes (R9's
+is 16 bytes shorter), and detailed routing wrote P18's routed database all
+the same. The ECO stage's guard passed on the committed digest (``ECO GUARD
+PASS``) and applied ``flow/top/eco.changes`` (3,158 s); its database, the
+final database and the GDS are those of P18's round F5 byte for byte
+(``eco/final.odb`` and ``final.odb`` 16f094511c5a, ``final.gds``
+3b58af3d73fb).
+
+- The tile was final at 22:52 and its views written at 22:53.
+  ``SIGNOFF PASS jg_tile: 28 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, record``, recorded (``runs/signoff.csv``
+  unchanged), at 23:00. Its release bars, ``-j 4``: ``SIGNOFF PASS
+  jg_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt,
+  levels``, at 23:18.
+- The top's detailed routing took 3,642 s with no violation; the top was
+  final at 01:31.
+- ``SIGNOFF PASS jacamar_gemm: 30 passed; not applicable: frozen,
+  antenna, rebuilt, record``, recorded, at 02:19 (DRC 2,173 s). The row it
+  wrote in ``runs/signoff.csv`` is P18 F5's to the last digit, and every
+  figure of its report equals F5's but the RTL simulation's time.
+- The own checks passed: scan flush of both levels (4 chains in 491 cycles
+  and 32 in 678), Vt mix (``Vt mix PASS`` at both levels), clock trees
+  (``Clock tree PASS`` at SS and FF on both levels), flat timing (``FLAT
+  TIMING PASS``), floorplan and scan targets (0 faults at both levels), the
+  reset check (``RESET CHECK PASS``) and the IR sum (``IR SUM PASS``).
+  ``make`` ended with status 0 at 02:19:58, 3 h 56 min after the start.
+- ``make handoff handoff-check`` passed (``HANDOFF CHECK PASS``, ``LEF
+  NOTCH PASS``, 850 shapes, none in the notch).
+- The top's release bars, ``-j 10``, from 02:20 to 03:02: ``SIGNOFF PASS
+  jacamar_gemm: 31 passed; not applicable: frozen, antenna, rebuilt``, with
+  ``record`` 20 of 20 items against the row just written and DRC 3 of 3
+  (2,483 s).
+
+R9 is release 1.1: from the clean checkout of 5af25c1 and an empty build
+folder, ``make signoff`` gave SIGNOFF PASS on ``jg_tile`` and then on
+``jacamar_gemm``, both recorded, and ``signoff run --release`` gave SIGNOFF
+PASS on both levels, with ``signoff/pending`` empty and ``signoff lock``
+passing. Wall time from the empty folder to the last verdict: 4 h 38 min
+(22:24:17 to 03:02:14), on a machine shared with the trials' runs.
+
+Figures of the layout of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the top's sign-off report (``build/signoff/jacamar_gemm/report.json``)
+and the own checks of R9:
+
+==========================  ============================================
+item                        figure
+==========================  ============================================
+setup, SS                   +12.1 ps (func, ``scan_in[12]`` into
+                            ``u_tile3``), +4,519.2 ps (shift)
+setup, TT and FF            +119.6 ps and +169.8 ps (func)
+hold, FF                    +5.2 ps in both modes
+hold, SS and TT             +17.2 ps and +10.6 ps in both modes
+``clk`` registers, SS       5,847, arrival 467.0 to 607.2 ps, mean 515.6
+``clk`` skew (own report)   140.2 ps (SS), 108.4 ps (FF)
+power, dense workload, TT   113.6 mW (tiles and SRAMs 95.6, top cells 18.0)
+static IR drop at the top   2.444% VDD, 2.339% VSS (sum with the tile
+                            2.541% and 2.431%)
+DRC                         0 markers
+router violations           0
+wire length                 602,907 um, 364,834 vias
+top cells                   32,086 placed, 4,648.7 um2
+hold cells at the top       1,594 (1,241 from the flow, 353 from the ECO)
+Vt mix, final               90.70% RVT, 8.70% LVT, 0.60% SLVT
+==========================  ============================================
+
+Flat timing of both levels (``make flat-timing``, ``FLAT TIMING PASS``):
+
+=====  ====  ========  =======  ===========
+mode   cor.  setup ps  hold ps  window pick
+=====  ====  ========  =======  ===========
+func   SS    +4.3      +17.2    +152.0
+func   FF    +189.2    +5.2     +558.4
+shift  SS    +4,504.3  +17.2    +9,152.0
+shift  FF    +4,696.0  +5.0     +9,558.4
+=====  ====  ========  =======  ===========
+
+The window pick loop is a single-cycle path: the flat timing's
+``func_ss.txt.pick_loop`` times the 16 registers of the loop at SS, worst
+first (excerpt, clock paths cut)::
+
+    pick loop worst 152.0 ps over 16 registers
+    Startpoint: u_window_pick.pending[3]$_SDFFCE_PN0P_
+    Endpoint: u_window_pick.pending[8]$_DFFE_PP_
+      Delay    Time   Description
+       3.84  518.44 ^ u_window_pick.pending[3]$_SDFFCE_PN0P_/CLK (SDFHx1_ASAP7_75t_R)
+     170.42  688.86 ^ u_window_pick.pending[3]$_SDFFCE_PN0P_/QN (SDFHx1_ASAP7_75t_R)
+      92.49  781.35 ^ place7612/Y (BUFx2_ASAP7_75t_R)
+      67.79  849.14 ^ _33727_/Y (AND3x1_ASAP7_75t_R)
+      50.37  899.51 ^ _33743_/Y (OA211x2_ASAP7_75t_R)
+      85.89  985.40 ^ _33752_/Y (AND5x1_ASAP7_75t_R)
+      92.64 1078.04 v _33906_/Y (AOI21x1_ASAP7_75t_R)
+      81.77 1159.81 v place4889/Y (BUFx2_ASAP7_75t_R)
+      46.67 1206.48 v _34061_/Y (AND2x2_ASAP7_75t_R)
+      16.33 1222.81 ^ _34088_/Y (NAND2x1_ASAP7_75t_R)
+      44.61 1267.42 ^ _34091_/Y (OA211x2_ASAP7_75t_R)
+      25.21 1292.63 ^ _34092_/Y (AO21x1_ASAP7_75t_R)
+       0.04 1292.67 ^ u_window_pick.pending[8]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+    1000.00 1000.00   clock clk (rise edge)
+       2.30 1446.01 ^ u_window_pick.pending[8]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     -30.00 1416.01   clock uncertainty
+      64.41 1480.42   clock reconvergence pessimism
+     -35.73 1444.69   library setup time
+             152.02   slack (MET)
+
+1,590 drivers were left out in each mode and corner, each driving no net
+with a load: 8 input ports and 1,582 dummy loads of the clock tree.
+
+Vt mix and standard-cell leakage (own report, macros apart):
+
+=====  ========================  ======  ======  =====  ===========  ===========
+level  database                  RVT     LVT     SLVT   leakage TT   leakage SS
+=====  ========================  ======  ======  =====  ===========  ===========
+tile   routed, before recovery   99.97%  0       0.03%  1.765 uW     24.28 uW
+tile   final                     100%    0       0      1.740 uW     24.13 uW
+top    routed, before recovery   89.57%  7.62%   2.81%  21.37 uW     191.3 uW
+top    final (after the ECO)     90.70%  8.70%   0.60%  13.50 uW     144.3 uW
+=====  ========================  ======  ======  =====  ===========  ===========
+
+The SRAMs add 773.4 uW at both corners.
+
+Not checked
+~~~~~~~~~~~
+
+- What the 16 bytes of the global-route databases hold.
+- The top's sign-off ran with the command's default cores beside other
+  runs; its time is not a figure of the flow.
+
+
 Release 1.0: the clean builds R4 and R5
-=======================================
+---------------------------------------
 
 Release 1.0 is ``make signoff`` and then ``signoff run --release`` on both
 levels, from a clean checkout with an empty build folder, with nothing
@@ -15,7 +195,7 @@ threads, detailed routing and the top's ECO on 8. The machine was new to
 this project: no build folder of an earlier run was on it.
 
 R4, commit 8f552ba
-------------------
+~~~~~~~~~~~~~~~~~~
 
 R4 started at 23:35:50 from an empty build folder. Each stage's output
 that the earlier records name by MD5 (first 12 digits) came out the same:
@@ -84,7 +264,7 @@ release 1.0.
 ``make handoff handoff-check`` on R4 passed (see the integration notes).
 
 R5, commit 3aa355a
-------------------
+~~~~~~~~~~~~~~~~~~
 
 R5 is the release build: a fresh clone of commit 3aa355a, ``build/`` linked
 to an empty folder, started at 01:51:03 beside R4's resumed sign-off and
@@ -131,7 +311,7 @@ empty folder to the last verdict: 3 h 10 min (01:51:03 to 05:01:27), on a
 machine shared with R4's runs for the first hour.
 
 Figures of the released layout
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the top's sign-off report (``build/signoff/jacamar_gemm/report.json``)
 and the own checks of R4, which R5 repeated figure for figure:
@@ -212,6 +392,6 @@ The SRAMs add 773.4 uW at both corners. The tile's cells are 16,172 and
 the top's 33,281 before recovery and 35,017 on the final database.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - What the extra bytes of the global-route databases hold.

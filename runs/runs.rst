@@ -662,3 +662,47 @@ the sign-off figures of a routed level are in its record.
      - 0
      - 4,649 (top)
      - `Top closure, tenth pass <top_closure_10.rst>`_
+   * - S6a
+     - 1bbfde7 with the tiles on lines of ``BUFx16f`` of their own from the root (``TOP_TILE_LINES``, not committed)
+     - jacamar_gemm, from P18's build folder at the tree stage
+     - global-route hold stage: 566, 766, 1,004 and 1,729 hold cells by stage, added up (P18 571, 878, 969, 1,241); the east tiles 11 ps earlier at SS; FF hold left at -49.1 ps
+     - -117.9 (global routes)
+     - -1,990.4
+     - 
+     - 
+     - 
+     - 
+     - `Top closure, eleventh pass <top_closure_11.rst>`_
+   * - S6b
+     - 1bbfde7 with the tile's tree of SLVT buffers (S5's change, not committed)
+     - jg_tile from its placement to its views, then jacamar_gemm from the floorplan
+     - tile's mean ``clk`` arrival 167.6 ps at SS (229.2), the top's tree target 449.5 ps (515.9); global-route hold stage: 571, 887, 995 and 1,353 hold cells by stage, added up; FF hold left at -30.1 ps
+     - -22.3 (global routes)
+     - -53.8
+     - 
+     - 
+     - 
+     - 
+     - `Top closure, eleventh pass <top_closure_11.rst>`_
+   * - S7
+     - 1bbfde7 with the balance after hold repair measured on global-route parasitics (not committed)
+     - jacamar_gemm, from P18's build folder at the balance stage
+     - routed and recovered, ECO lists' first round written (not applied): 1,173 flow hold cells and 349 in the lists (P18 1,241 and 305); the groups' routed spread 74.5 ps at SS against P18's 97.2
+     - -30.9 (global routes; P18 -9.4), -41.2 (routed; P18 -59.9)
+     - -99.9 (global routes)
+     - -14.1 (routed, SS)
+     - 
+     - 0
+     - 
+     - `Top closure, eleventh pass <top_closure_11.rst>`_
+   * - R9
+     - 5af25c1
+     - jg_tile and jacamar_gemm from an empty build folder (release 1.1)
+     - tile SIGNOFF PASS (28, recorded, ``runs/signoff.csv`` unchanged) and ``--release`` SIGNOFF PASS (29); the top's routed, recovered and final databases and GDS P18's and F5's byte for byte; top SIGNOFF PASS (30, recorded, the row unchanged) and ``--release`` SIGNOFF PASS (31); own checks and hand-off check pass; 1,594 hold cells
+     - +12.1 (sign-off, SS)
+     - 
+     - +5.2 (sign-off)
+     - 
+     - 0
+     - 4,649 (top)
+     - `Release 1.1 <release.rst>`_

@@ -25,8 +25,10 @@ set offsets [held_offsets $held $setup_corner]
 
 # BALANCE AFTER HOLD REPAIR
 # The chains are measured again once hold repair and legalization have
-# moved cells, on placement parasitics with each group's routing allowance,
-# and the edited nets are routed incrementally. Measured on global routes,
+# moved cells, on placement parasitics, and the edited nets are routed
+# incrementally. No allowance is made for each group's routing: once P18
+# was routed, the groups' mean arrivals at SS lay from 59 ps before to 34 ps
+# after the tree stage's estimate of them. Measured on global routes,
 # in run P9, two groups read 130 and 200 ps slower than they then routed
 # (the east register tree and the second pair gate's subtree), and the
 # chains set on that reading left them 215 and 144 ps early once routed.
