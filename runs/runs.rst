@@ -706,3 +706,36 @@ the sign-off figures of a routed level are in its record.
      - 0
      - 4,649 (top)
      - `Release 1.1 <release.rst>`_
+   * - S8
+     - c59ea1b with each group's routing allowance in the balance and in the repair sessions on the placement estimate (``TOP_CLOCK_ALLOWANCE=flow/top/clock_allowance.txt``; the commit that records it keeps it off)
+     - jacamar_gemm, from P18's build folder at the tree stage
+     - routed and recovered, ECO lists' first round written and applied (1,493 hold cells, no routing marker, setup -23.5 ps and hold +19.3 ps at SS in the stage's report); hold cells by stage 565, 1,016, 1,046 and 1,069 (P18 571, 878, 969, 1,241), 424 in the first round's lists (P18 305); the groups routed within 6.7 ps at SS of where the annotated estimate put them, spread 33.6 ps at SS (P18 89.9)
+     - -34.1 (global routes; P18 -9.4), -7.7 (routed; P18 -59.9)
+     - -42.0 (global routes)
+     - -5.4 (routed, SS)
+     - 
+     - 0
+     - 
+     - `Top closure, twelfth pass <top_closure_12.rst>`_
+   * - S9
+     - S8's settings with the skew targets of ``flow/top/clock_skew.txt`` (``TOP_CLOCK_SKEW``) and no hold repair on the global routes (``TOP_GROUTE_HOLD``); both off in the commit
+     - jacamar_gemm, from P18's build folder at the tree stage
+     - routed and recovered, ECO lists' first round written (not applied): hold cells by stage 231, 497, 497 and 503; 749 in the first round's lists (383 pins), 1,252 with the flow's (P18 1,546, S8 1,493); the routed design asks for cells on 504 endpoints at FF under 4 ps with its hold cells timed as 0 ps (P18 1,152); the east arm routed 35 to 45 ps later at SS than in S8
+     - -10.2 (global routes), -53.6 (routed)
+     - -16.5 (global routes)
+     - -105.9 (routed, SS)
+     - 
+     - 0
+     - 
+     - `Top closure, twelfth pass <top_closure_12.rst>`_
+   * - X9
+     - the commit of this record with both settings off
+     - jacamar_gemm, from P18's build folder at the tree stage
+     - the tree, tree hold, global-route, balance and global-route hold stages written again: the tree and tree hold stages' databases P18's byte for byte, and the global-route hold stage's design (its DEF) P18's and R9's byte for byte (the database files differ at that stage, as P18's, R8's and R9's do); not routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top closure, twelfth pass <top_closure_12.rst>`_

@@ -9,18 +9,7 @@ set reports $::env(REPORTS)
 set setup_corner [lindex $::env(CORNERS) 0]
 source [file dirname [info script]]/clock_balance.tcl
 
-# HELD CLOCK PINS
-# Each instance whose clock pin the trunk joins by a clkjoin buffer.
-set held {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkjoin_(.*)$} [$inst getName] -> name]} {
-    set held_inst [$block findInst $name]
-    if {$held_inst eq "NULL"} {
-      utl::error FLW 771 "Join buffer [$inst getName] has no held instance."
-    }
-    lappend held $held_inst
-  }
-}
+set held [held_instances]
 set offsets [held_offsets $held $setup_corner]
 
 # BALANCE AFTER HOLD REPAIR

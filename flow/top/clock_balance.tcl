@@ -117,7 +117,124 @@ proc held_arrival {inst} {
     return [expr {[iterm_latency [held_pin $inst]] + [dict get $::offsets [$inst getName]]}]
   }
   set output [expr {[regexp {^BUF} [[$inst getMaster] getName]] ? "Y" : "GCLK"}]
-  return [mean_latency [sinks_below [[$inst findITerm $output] getNet]]]
+  return [expr {[mean_latency [sinks_below [[$inst findITerm $output] getNet]]] + [dict get $::offsets [$inst getName]]}]
+}
+
+# HELD CLOCK PINS
+# Each instance whose clock pin the trunk joins by a clkjoin buffer.
+proc held_instances {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^clkjoin_(.*)$} [$inst getName] -> name]} {
+      set held_inst [$::block findInst $name]
+      if {$held_inst eq "NULL"} {
+        utl::error FLW 771 "Join buffer [$inst getName] has no held instance."
+      }
+      lappend held $held_inst
+    }
+  }
+  return $held
+}
+
+# ROUTING ALLOWANCE
+# CLOCK_ALLOWANCE names a file (flow/top/clock_allowance.txt, written by
+# make top-clock-allowance) with what routing adds to each held pin's group
+# over the placement estimate, measured on a routed build, in ps at SS and FF.
+# Without it every allowance is 0 and the dict is empty.
+proc read_allowance {held corner} {
+  set allowance [dict create]
+  if {![info exists ::env(CLOCK_ALLOWANCE)] || $::env(CLOCK_ALLOWANCE) eq ""} {
+    return $allowance
+  }
+  set table [dict create]
+  set stream [open $::env(CLOCK_ALLOWANCE)]
+  foreach line [split [read $stream] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*$} $line -> name ss ff]} {
+      utl::error FLW 766 "Unreadable line in $::env(CLOCK_ALLOWANCE): $line"
+    }
+    dict set table $name [dict create ss $ss ff $ff]
+  }
+  close $stream
+  foreach inst $held {
+    set name [$inst getName]
+    if {![dict exists $table $name $corner]} {
+      utl::error FLW 763 "No routing allowance at $corner for $name in $::env(CLOCK_ALLOWANCE)."
+    }
+    dict set allowance $name [dict get $table $name $corner]
+  }
+  return $allowance
+}
+
+# SKEW TARGETS
+# CLOCK_SKEW names a file (flow/top/clock_skew.txt) of held pins, by glob
+# pattern, that the chains set later than the others by a number of ps at SS
+# (earlier where negative), each with its reason. A pattern that matches no
+# held pin stops the stage. Without it the dict is empty.
+proc read_skew {held} {
+  set skew [dict create]
+  if {![info exists ::env(CLOCK_SKEW)] || $::env(CLOCK_SKEW) eq ""} {
+    return $skew
+  }
+  set stream [open $::env(CLOCK_SKEW)]
+  foreach line [split [read $stream] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s*$} $line -> pattern ps]} {
+      utl::error FLW 769 "Unreadable line in $::env(CLOCK_SKEW): $line"
+    }
+    set matched 0
+    foreach inst $held {
+      if {[string match $pattern [$inst getName]]} {
+        dict set skew [$inst getName] $ps
+        incr matched
+      }
+    }
+    if {!$matched} {
+      utl::error FLW 770 "Skew target $pattern in $::env(CLOCK_SKEW) matches no held pin."
+    }
+  }
+  close $stream
+  return $skew
+}
+
+# The placement estimate's sessions of repair time each group as it will
+# route: the wire into each held pin takes its allowance on top of its
+# estimated delay, at the session's corner. An annotated wire keeps its delay
+# through later estimates, so a session annotates once, after its chains are
+# set, and then reads the SDC again for the port budgets' reference register.
+proc annotate_allowance {held corner} {
+  set allowance [read_allowance $held $corner]
+  if {![dict size $allowance]} {
+    return
+  }
+  sta::worst_slack_cmd max
+  set count 0
+  foreach inst $held {
+    set pin [sta::find_pin [get_full_name [get_pins [$inst getName]/[[[held_pin $inst] getMTerm] getName]]]]
+    set extra [sta::time_ui_sta [dict get $allowance [$inst getName]]]
+    set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ne "wire"} {
+        continue
+      }
+      foreach arc [$edge timing_arcs] {
+        lassign [$edge arc_delays $arc] early late
+        sta::set_arc_delay $edge $arc [sta::cmd_scene] min [expr {$early + $extra}]
+        sta::set_arc_delay $edge $arc [sta::cmd_scene] max [expr {$late + $extra}]
+      }
+      incr count
+    }
+    $edges finish
+  }
+  if {$count != [llength $held]} {
+    utl::error FLW 767 "Routing allowance on $count wires for [llength $held] held pins."
+  }
+  utl::info FLW 768 "Routing allowance at $corner on the wires into [llength $held] held pins."
 }
 
 # OFFSETS
@@ -142,6 +259,13 @@ proc held_offsets {held corner} {
     } else {
       dict set offsets [$inst getName] 0.0
     }
+  }
+  set allowance [read_allowance $held $corner]
+  dict for {name value} $allowance {
+    dict set offsets $name [expr {[dict get $offsets $name] + $value}]
+  }
+  dict for {name value} [read_skew $held] {
+    dict set offsets $name [expr {[dict get $offsets $name] - $value}]
   }
   return $offsets
 }

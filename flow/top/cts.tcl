@@ -331,7 +331,8 @@ balance_held $held $reports/cts_balance.txt {
 }
 
 # The port budgets take their reference register only now, with the tree
-# balanced.
+# balanced and each group timed as it will route.
+annotate_allowance $held $setup_corner
 read_tree_constraints
 estimate_parasitics -placement
 

@@ -10,12 +10,7 @@ source [file dirname [info script]]/clock_balance.tcl
 # slower than they route. On the routed database each held pin gets delay
 # cells up to the latest arrival; the change list adds them as hold cells
 # ahead of the pin, so the ECO stage places and routes them.
-set held {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkjoin_(.*)$} [$inst getName] -> name]} {
-    lappend held [$block findInst $name]
-  }
-}
+set held [held_instances]
 set offsets [held_offsets $held $setup_corner]
 set arrivals [dict create]
 foreach inst $held {

@@ -4,8 +4,25 @@ source $::env(FLOW_SCRIPTS)/utilization.tcl
 source [file dirname [info script]]/macros.tcl
 source [file dirname [info script]]/utilization.tcl
 load_design
+set block [ord::get_db_block]
 set reports $::env(REPORTS)
 set stage $::env(STAGE)
+set setup_corner [lindex $::env(CORNERS) 0]
+source [file dirname [info script]]/clock_balance.tcl
+
+# Each group timed as it will route: the routing allowance is measured
+# against the placement estimate, so with it the repair reads that estimate
+# on the global-route stage too.
+set allowance [expr {[info exists ::env(CLOCK_ALLOWANCE)] && $::env(CLOCK_ALLOWANCE) ne ""}]
+proc time_as_routed {} {
+  if {!$::allowance} {
+    return
+  }
+  annotate_allowance [held_instances] $::setup_corner
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_sdc $::env(SDC)
+}
 
 # HOLD AT THE FAST CORNER
 # In a session of the fast corner alone: with the slow one loaded too,
@@ -19,14 +36,16 @@ if {$::env(REROUTE)} {
   foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  estimate_parasitics -global_routing
+  estimate_parasitics [expr {$allowance ? "-placement" : "-global_routing"}]
   global_route -start_incremental
+  time_as_routed
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
   filler_placement $::env(FILL_CELLS)
 } else {
   estimate_parasitics -placement
+  time_as_routed
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
 }

@@ -115,12 +115,21 @@ TOP_HOLD_MARGIN := 4
 TOP_SRAM_EARLY := 80
 TOP_TRUNK_STEP := 100
 TOP_TILE_ARRIVAL := $(BUILD)/jg_tile/reports/final_clock_arrival.txt
+# What routing adds to each group's arrival over the placement estimate,
+# written by make top-clock-allowance into TOP_ALLOWANCE_FILE. With
+# TOP_CLOCK_ALLOWANCE naming that file, the chains and the repair on the
+# placement estimate count it (run S8); release 1.1 was built without it.
+TOP_ALLOWANCE_FILE := flow/top/clock_allowance.txt
+TOP_CLOCK_ALLOWANCE :=
+# Skew targets of the chains (flow/top/clock_skew.txt), with TOP_CLOCK_SKEW.
+TOP_CLOCK_SKEW :=
 $(eval $(call stamp-rule,$(TOP)/stamps/cts.hash,$(TOP)/stamps/place.hash flow/top/cts.tcl flow/top/clock_balance.tcl $(TOP_TILE_ARRIVAL) \
+  $(TOP_CLOCK_ALLOWANCE) $(TOP_CLOCK_SKEW) \
   $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/stage_report.tcl $(MIRROR_SCRIPTS) $(TOP_COMMON),TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
   TOP_SRAM_EARLY TOP_TRUNK_STEP))
 
 $(TOP)/6_cts.odb: $(TOP)/stamps/cts.hash | $(TOP)/5_place.odb
-	SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TILE_CLOCK_ARRIVAL=$(TOP_TILE_ARRIVAL) \
+	CLOCK_ALLOWANCE=$(TOP_CLOCK_ALLOWANCE) CLOCK_SKEW=$(TOP_CLOCK_SKEW) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TILE_CLOCK_ARRIVAL=$(TOP_TILE_ARRIVAL) \
 	  SRAM_EARLY=$(TOP_SRAM_EARLY) TRUNK_STEP=$(TOP_TRUNK_STEP) $(call top-openroad,6_cts,flow/top/cts.tcl,$(TOP)/5_place.odb,$@,ss)
 
 # GLOBAL ROUTE
@@ -131,33 +140,41 @@ TOP_SIGNAL_LAYERS := M2-M7
 TOP_CLOCK_ROUTE_LAYERS := M5-M7
 TOP_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 top-route-openroad = SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_ROUTE_LAYERS=$(TOP_CLOCK_ROUTE_LAYERS) \
-  LAYER_ADJUSTMENTS='$(TOP_LAYER_ADJUSTMENTS)' CLOCK_TREE_BUILT=1 HOLD_REPAIR=1 MACROS=flow/top/macros.tcl \
+  LAYER_ADJUSTMENTS='$(TOP_LAYER_ADJUSTMENTS)' CLOCK_TREE_BUILT=1 HOLD_REPAIR=$(TOP_GROUTE_HOLD) MACROS=flow/top/macros.tcl \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) FILL_CELLS='$(FILL_CELLS)' \
-  $(call top-openroad,$(1),$(2),$(3),$(4),$(5))
+  CLOCK_ALLOWANCE=$(TOP_CLOCK_ALLOWANCE) CLOCK_SKEW=$(TOP_CLOCK_SKEW) $(call top-openroad,$(1),$(2),$(3),$(4),$(5))
 
-$(eval $(call stamp-rule,$(TOP)/stamps/cts_hold.hash,$(TOP)/stamps/cts.hash flow/top/hold.tcl,))
+$(eval $(call stamp-rule,$(TOP)/stamps/cts_hold.hash,$(TOP)/stamps/cts.hash flow/top/hold.tcl flow/top/clock_balance.tcl \
+  $(TOP_CLOCK_ALLOWANCE),))
 
 $(TOP)/6_hold.odb: $(TOP)/stamps/cts_hold.hash | $(TOP)/6_cts.odb
 	STAGE=cts_hold REROUTE=0 $(call top-route-openroad,6_hold,flow/top/hold.tcl,$(TOP)/6_cts.odb,$@,ff)
 
+# The global-route stage repairs hold at SS on the global routes, which read
+# the groups up to 78 ps late and without their routing allowance (run S9:
+# 814 cells there against S8's 30, 256 of them on load ports whose routed
+# hold the skew targets had met). With the allowance, it leaves hold to the
+# stages that time the groups as they route.
+TOP_GROUTE_HOLD := $(if $(TOP_CLOCK_ALLOWANCE),0,1)
 # Repair's repeaters on nets over the tiles may stand in the two rows between
 # the tiles and the notch, 27 um from the nearest free site (run P14).
 TOP_MAX_DISPLACEMENT := 60 60
 $(eval $(call stamp-rule,$(TOP)/stamps/groute.hash,$(TOP)/stamps/cts_hold.hash $(FLOW_SCRIPTS)/global_route.tcl \
-  $(TOP_COMMON),TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS TOP_MAX_DISPLACEMENT))
+  $(TOP_COMMON),TOP_SIGNAL_LAYERS TOP_CLOCK_ROUTE_LAYERS TOP_LAYER_ADJUSTMENTS TOP_MAX_DISPLACEMENT TOP_GROUTE_HOLD))
 
 $(TOP)/7_groute.odb: $(TOP)/stamps/groute.hash | $(TOP)/6_hold.odb
 	MAX_DISPLACEMENT='$(TOP_MAX_DISPLACEMENT)' $(call top-route-openroad,7_groute,$(FLOW_SCRIPTS)/global_route.tcl,$(TOP)/6_hold.odb,$@,ss)
 
 # The clock chains are set again on the global routes, at SS.
 $(eval $(call stamp-rule,$(TOP)/stamps/balance.hash,$(TOP)/stamps/groute.hash flow/top/balance.tcl \
-  flow/top/clock_balance.tcl $(TOP_TILE_ARRIVAL),TOP_SRAM_EARLY FILL_CELLS))
+  flow/top/clock_balance.tcl $(TOP_TILE_ARRIVAL) $(TOP_CLOCK_ALLOWANCE) $(TOP_CLOCK_SKEW),TOP_SRAM_EARLY FILL_CELLS))
 
 $(TOP)/7_balance.odb: $(TOP)/stamps/balance.hash | $(TOP)/7_groute.odb
 	TILE_CLOCK_ARRIVAL=$(TOP_TILE_ARRIVAL) SRAM_EARLY=$(TOP_SRAM_EARLY) \
 	  $(call top-route-openroad,7_balance,flow/top/balance.tcl,$(TOP)/7_groute.odb,$@,ss)
 
-$(eval $(call stamp-rule,$(TOP)/stamps/groute_hold.hash,$(TOP)/stamps/balance.hash flow/top/hold.tcl,FILL_CELLS))
+$(eval $(call stamp-rule,$(TOP)/stamps/groute_hold.hash,$(TOP)/stamps/balance.hash flow/top/hold.tcl flow/top/clock_balance.tcl \
+  $(TOP_CLOCK_ALLOWANCE),FILL_CELLS))
 
 $(TOP)/7_hold.odb: $(TOP)/stamps/groute_hold.hash | $(TOP)/7_balance.odb
 	STAGE=groute_hold REROUTE=1 $(call top-route-openroad,7_hold,flow/top/hold.tcl,$(TOP)/7_balance.odb,$@,ff)
@@ -204,6 +221,24 @@ top-hold-list = STAGE=$(1) SPEF=$(2) CLOCK_TREE_BUILT=1 HOLD_CELL=$(TOP_HOLD_CEL
 top-balance-list: $(TOP)/9_recover.odb
 	CELL_DELAY=19.0 TILE_CLOCK_ARRIVAL=$(TOP_TILE_ARRIVAL) SRAM_EARLY=$(TOP_SRAM_EARLY) SPEF=$(TOP)/8_route.spef \
 	  CLOCK_TREE_BUILT=1 $(call top-openroad,balance_list,flow/top/eco_balance_list.tcl,$<,flow/top/clock_balance.changes,ss)
+
+# ROUTING ALLOWANCE
+# make top-clock-allowance TOP_ALLOWANCE_RUN=NAME writes TOP_ALLOWANCE_FILE
+# from this build: each held pin's arrival on the global-route hold stage's
+# database with placement parasitics and on the routed database with its
+# SPEF, at SS and FF, a session each, without any allowance.
+TOP_ALLOWANCE := $(TOP)/allowance
+.PHONY: top-clock-allowance
+top-clock-allowance: $(TOP)/8_route.odb
+	@test -n "$(TOP_ALLOWANCE_RUN)" || { echo "top-clock-allowance: name the run in TOP_ALLOWANCE_RUN" >&2; exit 1; }
+	mkdir -p $(TOP_ALLOWANCE)
+	$(foreach corner,ss ff,TILE_CLOCK_ARRIVAL=$(TOP_TILE_ARRIVAL) SRAM_EARLY=$(TOP_SRAM_EARLY) CLOCK_TREE_BUILT=1 \
+	  $(call top-openroad,allowance_estimate_$(corner),flow/top/clock_allowance.tcl,$(TOP)/7_hold.odb,$(TOP_ALLOWANCE)/estimate_$(corner).txt,$(corner)) && \
+	  SPEF=$(TOP)/8_route.spef TILE_CLOCK_ARRIVAL=$(TOP_TILE_ARRIVAL) SRAM_EARLY=$(TOP_SRAM_EARLY) CLOCK_TREE_BUILT=1 \
+	  $(call top-openroad,allowance_routed_$(corner),flow/top/clock_allowance.tcl,$(TOP)/8_route.odb,$(TOP_ALLOWANCE)/routed_$(corner).txt,$(corner)) && ) true
+	$(PYTHON) flow/top/clock_allowance.py --run '$(TOP_ALLOWANCE_RUN)' --out $(TOP_ALLOWANCE_FILE) \
+	  --estimate $(TOP_ALLOWANCE)/estimate_ss.txt $(TOP_ALLOWANCE)/estimate_ff.txt \
+	  --routed $(TOP_ALLOWANCE)/routed_ss.txt $(TOP_ALLOWANCE)/routed_ff.txt
 
 .PHONY: top-eco top-eco-list
 top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/hold_final.changes

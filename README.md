@@ -34,17 +34,22 @@ reference register (bff6312); the flat timing's hold misses join the ECO
 [runs/top_closure_8.rst](runs/top_closure_8.rst) to
 [runs/top_closure_10.rst](runs/top_closure_10.rst).
 
-The clock-tree goal of a hold cell count in the hundreds is still not met.
-The 512 load-port bits keep a delay cell each at this insertion delay
-([runs/top_closure_10.rst](runs/top_closure_10.rst)). On the estimate that
-the tree is built and balanced on, its registers ask for cells on about
-200 endpoints at FF, but once routed its groups' mean arrivals move by
--59 to +34 ps at SS against that estimate, and the global-route stages and
-the ECO add 716 cells to the tree stage's 878. Lines of their own for the tiles
-and the tile's tree of SLVT buffers raised the count on global routes; the
-balance read on global routes, routed and given its first ECO lists, left
-it where it was (1,522 against 1,546 after a first round)
-([runs/top_closure_11.rst](runs/top_closure_11.rst)).
+The clock-tree goal of a hold cell count in the hundreds is still not met
+in a signed-off build. With every hold cell of release 1.1 timed as 0 ps on
+its routed SPEF, about 1,150 endpoints ask for a cell at FF (567 behind the
+load ports, 129 scan inputs, 456 other register pins), so no repair on that
+tree could reach the hundreds. Balancing the clock groups on a routing
+allowance measured on a routed build (trial S8) brought their routed spread
+from 90 to 34 ps at SS and the routed setup from -59.9 to -7.7 ps, but left
+that need where it was: it sits on two register-to-register steps of the
+weight path (crossbar slots to bend registers to pair registers) and on the
+load ports, whose registers are clocked at the mean that the ports' 0 ps
+minimum budget counts from. Skew targets on those groups (trial S9) halved what the routed design asks
+for, to 504 endpoints, and put 1,252 cells in the flow and the first ECO
+lists against P18's 1,546; its east arm's clock routed 35 to 45 ps later
+than the allowance had it, which the first lists pay for. Both settings are in the flow and off in this commit, which still
+builds release 1.1; the next step is a build with them through the ECO
+rounds to sign-off ([runs/top_closure_12.rst](runs/top_closure_12.rst)).
 
 The last timing fixes are scripted ECO rounds kept as one list,
 `flow/top/eco.changes`, that the top's ECO stage applies to the recovered
@@ -76,7 +81,7 @@ frozen at commit f2e410c (see the specification, section Floorplan).
 | flat timing, both levels | met at SS and FF, both modes | **met**: func SS setup +4.3 ps, func FF hold +5.2 ps, shift SS hold +17.2 ps, shift FF hold +5.0 ps (`make flat-timing`: FLAT TIMING PASS); complete, with 1,590 drivers that drive no net left out and counted | 5af25c1, R9 |
 | bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 12 of 12 runs, resets at their minimum length in [runs/bench_resets.rst](runs/bench_resets.rst); lines 100%, branches 99.3%; top 30 of 30 and 20 of 20 caught; tile 30 of 30 and 19 of 20, survivor 94 argued equivalent in [runs/mutant_94.rst](runs/mutant_94.rst) | 5af25c1, R9 sign-off; 39dbcac, bench of runs/bench_resets.rst |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +17.9 ps and hold +17.2 ps at SS) | 5af25c1, R9 |
-| hold cells at the top | in the hundreds (clock-tree goal) | **not met**: release 1.1 1,594 (1,241 from the flow's repair, 353 from the ECO lists, on 1,433 pins: 565 port input buffers, 458 register pins, 410 other gate pins); release 1.0 4,813 (3,136 and 1,677). A load bit's 0 ps minimum budget leaves a tenth of the insertion delay short under the derates, so each of the 512 load bits keeps a cell; on the tree's placement estimate the registers need cells on about 200 endpoints at FF, but the routed groups' mean arrivals lie -59 to +34 ps from that estimate at SS. Tried and not taken: trees with a lower fanout limit, a tree for each group of registers, loaders joined early, lines of their own for the tiles, the tile's tree of SLVT buffers (1,353 flow cells against 1,241), and the balance on global routes (1,173 flow cells, but 349 in the ECO's first round against 305) ([runs/top_closure_9.rst](runs/top_closure_9.rst) to [runs/top_closure_11.rst](runs/top_closure_11.rst)) | 5af25c1, R9; 3aa355a, R5; trials S4 to S7 |
+| hold cells at the top | in the hundreds (clock-tree goal) | **not met** in a signed-off build: release 1.1 1,594 (1,241 from the flow's repair, 353 from the ECO lists, on 1,433 pins: 565 port input buffers, 458 register pins, 410 other gate pins); release 1.0 4,813. Release 1.1's routed design asks for a cell on about 1,150 endpoints at FF with its hold cells timed as 0 ps. Trial S8, the groups balanced as they route: 1,069 before routing and 424 in the ECO's first lists (P18 1,241 and 305). Trial S9, skew targets on the weight path and the loaders (not signed off): 503 before routing and 749 in the ECO's first lists; its routed design asks for a cell on 504 endpoints ([runs/top_closure_9.rst](runs/top_closure_9.rst) to [runs/top_closure_12.rst](runs/top_closure_12.rst)) | 5af25c1, R9; 3aa355a, R5; trials S4 to S9 at this record's commit |
 | four-state reset check | no control output unknown after reset | passes (`make reset-check`) | f2e410c, CI |
 | release | `make signoff` and `signoff run --release` from a clean checkout with an empty build folder, nothing open | **release 1.1**: R9 from an empty build folder, `make signoff` SIGNOFF PASS on both levels (recorded) and `signoff run --release` SIGNOFF PASS on both (29 and 31 checks), hand-off check passed; release 1.0 the same from R5 at 3aa355a, with R4 giving its layout again ([runs/release.rst](runs/release.rst)) | 5af25c1, R9; 3aa355a, R5 |
 
@@ -103,6 +108,7 @@ Python 3 with NumPy for the layout pictures.
 | `make top-eco-list` | the ECO lists of the routed top (setup swaps, hold cells in each sign-off mode at FF and SS, slew fixes) merged into `build/jacamar_gemm/eco/input.changes` |
 | `make top-eco ECO_CHANGES=FILE` | the top's ECO stage: the list applied to the recovered database, routed, extracted and timed |
 | `make top-final` | the top's final stage, from the ECO of the committed list `flow/top/eco.changes` (`TOP_ECO_CHANGES=` leaves it out) |
+| `make top-clock-allowance TOP_ALLOWANCE_RUN=NAME` | each held clock pin's routed arrival less its placement estimate, at SS and FF, from this build into `flow/top/clock_allowance.txt`; `TOP_CLOCK_ALLOWANCE=flow/top/clock_allowance.txt` makes the balance and the repair on the placement estimate count it, and `TOP_CLOCK_SKEW=flow/top/clock_skew.txt` sets the chains' skew targets (both off by default) |
 | `make top-eco-digest` | the digest of the recovered top database into `flow/top/eco.database`, which the ECO stage checks its input against before it applies the committed list |
 | `make -k signoff` | both levels to GDS, `signoff run` on the tile and then the top, and the project's own checks |
 | `make checks` | the own checks alone: scan flush, Vt mix and leakage, clock trees, flat timing, IR sum, reset check |
