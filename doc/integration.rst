@@ -6,10 +6,12 @@ NPU places four times. The macro is L-shaped. Its north-east quarter is left
 to the NPU's shared DMA engine and holds no cell, wire, pin or strap of ours.
 
 The RTL of this revision mends the configuration reset entry (commit
-7a21b66). Its layout, run P19 with its ECO rounds, is not signed off yet
-(see the README and `Top closure, thirteenth pass
-<../runs/top_closure_13.rst>`_), so the figures below, which name their
-run, are those of release 1.1 unless they name P19.
+7a21b66). Its layout, run P19 after its ECO round G6, is signed off on both
+levels (see the README and `Top closure, thirteenth pass
+<../runs/top_closure_13.rst>`_), but no release build of it has been made
+and its views have not been measured for these notes, so the figures
+below, which name their run, are those of release 1.1 unless they name
+P19.
 
 Release 1.1 is the clean build R9 of commit 5af25c1: ``make signoff`` from
 an empty build folder gave SIGNOFF PASS on the tile and then on the macro,

@@ -795,7 +795,7 @@ the sign-off figures of a routed level are in its record.
      - 4,768.8
      - `Top closure, thirteenth pass <top_closure_13.rst>`_
    * - P19 G5
-     - P19's flow, round 5 list (G4's without the root buffer; committed)
+     - P19's flow, round 5 list (G4's without the root buffer)
      - jacamar_gemm, ECO round 5 on P19
      - SIGNOFF FAIL, 29 passed, ``slack`` failed (setup -9.8 ps at SS on 28 ``r_ready`` endpoints); ``clocks`` passed
      - -9.8 (sign-off, SS)
@@ -804,4 +804,15 @@ the sign-off figures of a routed level are in its record.
      - 
      - 0
      - 
+     - `Top closure, thirteenth pass <top_closure_13.rst>`_
+   * - P19 G6
+     - P19's flow, round 6 list (G5's with a buffer ahead of twelve east leaf buffers; committed)
+     - jacamar_gemm, ECO round 6 on P19
+     - SIGNOFF PASS, 30 checks, recorded; own checks and hand-off check pass; 2,171 hold cells
+     - +2.5 (sign-off, SS)
+     - 
+     - +6.7 (sign-off)
+     - 
+     - 0
+     - 4,769.6
      - `Top closure, thirteenth pass <top_closure_13.rst>`_

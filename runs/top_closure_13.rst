@@ -1,4 +1,4 @@
-Top closure, thirteenth pass: the layout of the configuration reset mend (P19, G1 to G3)
+Top closure, thirteenth pass: the layout of the configuration reset mend (P19, G1 to G6)
 =========================================================================================
 
 Commit 7a21b66 changes the RTL of the register file and the pass control
@@ -8,7 +8,8 @@ changes with it, so release 1.1's ECO list, which names cells of P18's
 recovered database, no longer applies. It is kept in
 ``runs/release_1.1_eco/`` and applies at commit 5af25c1, where it stood in
 ``flow/top/``. P19 is the new layout, with the flow of release 1.1 and all
-trial settings off, and G1 to G3 are its ECO rounds.
+trial settings off, and G1 to G6 are its ECO rounds. G6 is the committed
+list and signed off.
 
 The build
 ---------
@@ -175,7 +176,88 @@ endpoints of unbuffered leaves (``r_data[23]`` is on ``clknet_leaf_32``,
 which read +19.4 ps with two root buffers in G2) miss by up to 9.8 ps: the
 per-leaf sums counted their slack at G4's clock, with the root buffer. The
 next round puts leaf buffers on those leaves as well, where their port
-registers allow it. G5's own checks and hand-off views were not run.
+registers allow it. G5's own checks and hand-off views were not run; its
+flat timing, run later by ``scripts/flat_timing.py`` on its final
+netlists, met at both corners in both modes (func SS setup +4.4 ps on
+``r_data[23]``).
+
+Round G6
+--------
+
+A session on G5's final database (func SDC at SS, G5's SPEF) read, for
+each register of the east group's leaves that hold the misses, its worst
+``r_ready`` slack, its worst launch and output slack and its hold slack:
+
+- the 28 misses lie on leaves 7, 8, 9, 11, 25, 26, 27, 28, 30 and 32
+  (``clkbuf_leaf_*_clk_registers_east``); leaves 12 and 13 read +1.0 and
+  +1.4 ps;
+- every path launched from those twelve leaves had 58 ps or more in hand
+  (``r_data[23]`` to its output the least), every hold path into them
+  78 ps or more at SS and 35 ps or more in func at FF;
+- in shift mode at FF the hold paths into them read down to 16.1 ps, and
+  each of the tightest starts on a leaf of the same twelve (12, 25, 28, 30,
+  32), so a like delay on both ends leaves them as they are;
+- their port registers sat 25 ps or more below the latest port register
+  (``beat[72]``, 44.8 ps from the mean in G5's sign-off).
+
+G6 puts a ``BUFx2_ASAP7_75t_R`` (about 20 ps at SS) ahead of the leaf
+buffer of each of the twelve leaves, placed at it, so that only those
+leaves move: lines 1790 to 1802 of ``flow/top/eco.changes``, kept with
+their reason in ``flow/top/eco_flat.changes``. The lines are appended, so
+every cell that the earlier lines add keeps its name. A session that
+inserted the buffers into G5's database before the ECO gave no usable
+figure, since the nets that it changed lost their extracted parasitics.
+
+G6's ECO took 1,724 s (peak 24.2 GB), and its own report read setup
++13.7 ps at SS and hold +3.6 ps at FF with the flow SDC. ``signoff run
+signoff/jacamar_gemm.toml --record`` on its final database gave::
+
+    PASS  slack        36 of 36 items passed, 68 s
+    PASS  clocks       16 of 16 items passed, 216 s
+    PASS  lvs          7 of 7 items passed, 317 s
+    PASS  drc          3 of 3 items passed, 851 s
+    SIGNOFF PASS jacamar_gemm: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The run's row is in ``runs/signoff.csv``. Its figures, all estimates on
+the SRAMs' typical view:
+
+- setup +2.5 ps in func at SS (``r_ready`` into ``u_result_collect.r_data[5]``),
+  +126.9 ps at TT and +189.5 ps at FF; output setup +25.4 ps at SS
+  (``r_data[14]``);
+- hold +6.7 ps in shift at FF (``r_data[16]`` into the scan input of
+  ``r_data[11]``), +8.3 ps in func at FF and +18.7 ps at SS;
+- port skew of ``clk`` at SS 49.7 ps (``beat[150]``, on leaf 26, at
+  556.4 ps against a mean of 506.7 ps), 0 of 830 port registers over the
+  50 ps limit; clock slew 33.5 ps at TT (60 allowed);
+- 0 DRC markers, 0 router violations, IR drop 2.445%.
+
+Both the setup slack and the port skew sit close to their limits (2.5 ps
+and 0.3 ps): the port budget of ``r_ready`` and the port skew limit pull
+the east group's clock in opposite directions, and G6 meets both with
+little to spare.
+
+The own checks on G6 (``make -k flat-timing scan-flush vt-report
+clock-report floorplan-check reset-check``, then ``make ir-sum``):
+
+==================  =========================================================
+check               result
+==================  =========================================================
+flat timing         PASS: func SS setup +11.7 ps, func FF hold +8.0 ps,
+                    shift SS hold +18.7 ps, shift FF hold +5.0 ps; window
+                    pick +78.4 ps at SS
+scan flush          PASS, 4 chains in 491 cycles and 32 in 678
+Vt mix              PASS, top 89.50% RVT, 7.71% LVT, 2.79% SLVT
+clock trees         PASS at SS and FF on both levels
+floorplan           0 faults at both levels
+reset check         PASS
+IR sum              PASS, 2.543% (VDD), 2.436% (VSS)
+==================  =========================================================
+
+Standard-cell leakage of the top at TT is 26.33 uW on the routed database
+and 24.38 uW on the final one (226.8 and 215.7 uW at SS). The top holds
+2,171 hold cells, as G4 and G5 did (1,778 from the flow and 393 from the
+ECO list); G6 adds only its twelve clock buffers. ``make handoff
+handoff-check`` on G6: see the README.
 
 Seen and not done
 -----------------
