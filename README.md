@@ -62,23 +62,23 @@ The routing allowance and skew target settings of
 | target | specification | result | commit, run |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded (`runs/signoff.csv` unchanged); the tile's GDS and views are T4's byte for byte in R4, R5, R9 and P19 (MD5 in [runs/release.rst](runs/release.rst) and [runs/top_closure_13.rst](runs/top_closure_13.rst)); `--release` SIGNOFF PASS, 29 checks, in R9 | 7a21b66, P19; 5af25c1, R9 (release 1.1); 6d1f275, T4 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded (row in `runs/signoff.csv`), on round G6 of P19, the committed ECO list; earlier rounds G4 (`clocks` failed, port skew 61.4 ps) and G5 (`slack` failed, -9.8 ps) in [runs/top_closure_13.rst](runs/top_closure_13.rst). Release 1.1 (R9): SIGNOFF PASS, 30 checks, recorded, and `--release` SIGNOFF PASS, 31 checks | this commit, P19 G6; 5af25c1, R9 (release 1.1) |
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top +2.5 ps in func at SS on P19 G6 (`r_ready` into `u_result_collect.r_data[5]`), +126.9 ps at TT, +189.5 ps at FF, from the sign-off's `slack`, estimates on the SRAMs' typical view; release 1.1 +12.1 ps at SS (`scan_in[12]` into `u_tile3`), +119.6 ps at TT, +169.8 ps at FF (sign-off, estimates) | this commit, P19 G6; 5af25c1, R9 |
-| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top +6.7 ps at FF in shift (`r_data[16]` into the scan input of `r_data[11]`), +8.3 ps in func at FF, +18.7 ps at SS (sign-off's `slack`, estimates); release 1.1 +5.2 ps at FF (`bend_weight[720]` into `issue_weight[848]`), +10.6 ps at TT and +17.2 ps at SS in both modes (sign-off, estimates) | this commit, P19 G6; 5af25c1, R9 |
-| window pick | one cycle | +78.4 ps (estimate) on P19 G6, a single-cycle path over the loop's 16 registers in the flat timing of the routed levels at SS; release 1.1 +152.0 ps (estimate, excerpt in [runs/release.rst](runs/release.rst)) | this commit, P19 G6 flat timing; 5af25c1, R9 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded (row in `runs/signoff.csv`), on round G6 of P19, the committed ECO list; earlier rounds G4 (`clocks` failed, port skew 61.4 ps) and G5 (`slack` failed, -9.8 ps) in [runs/top_closure_13.rst](runs/top_closure_13.rst). Release 1.1 (R9): SIGNOFF PASS, 30 checks, recorded, and `--release` SIGNOFF PASS, 31 checks | 701dd78, P19 G6; 5af25c1, R9 (release 1.1) |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top +2.5 ps in func at SS on P19 G6 (`r_ready` into `u_result_collect.r_data[5]`), +126.9 ps at TT, +189.5 ps at FF, from the sign-off's `slack`, estimates on the SRAMs' typical view; release 1.1 +12.1 ps at SS (`scan_in[12]` into `u_tile3`), +119.6 ps at TT, +169.8 ps at FF (sign-off, estimates) | 701dd78, P19 G6; 5af25c1, R9 |
+| hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top +6.7 ps at FF in shift (`r_data[16]` into the scan input of `r_data[11]`), +8.3 ps in func at FF, +18.7 ps at SS (sign-off's `slack`, estimates); release 1.1 +5.2 ps at FF (`bend_weight[720]` into `issue_weight[848]`), +10.6 ps at TT and +17.2 ps at SS in both modes (sign-off, estimates) | 701dd78, P19 G6; 5af25c1, R9 |
+| window pick | one cycle | +78.4 ps (estimate) on P19 G6, a single-cycle path over the loop's 16 registers in the flat timing of the routed levels at SS; release 1.1 +152.0 ps (estimate, excerpt in [runs/release.rst](runs/release.rst)) | 701dd78, P19 G6 flat timing; 5af25c1, R9 |
 | activation read to accumulator | at most 12 cycles | 10 cycles, the bench figure `read_to_accumulator_cycles` of `test=directed`, from `r_valid` at t0+13+W | 39dbcac, bench of runs/bench_resets.rst |
 | dense throughput | at least 0.95 of 64 C MACs a cycle | 250.50 MACs a cycle, 0.979 at C = 4 | f2e410c, `test=workload` |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 100% RVT; top 89.50% RVT, 7.71% LVT, 2.79% SLVT on P19 G6's final database (own Vt report, `Vt mix PASS`); release 1.1 90.70%, 8.70%, 0.60% | this commit, P19 G6; 5af25c1, R9 |
-| leakage | reported before and after recovery | standard cells at TT: tile 1.765 uW before, 1.740 uW after; top 26.33 uW before (routed) and 24.38 uW on P19 G6's final database (at SS 226.8 and 215.7 uW; the SRAMs add 773.4 uW); release 1.1 21.37 and 13.50 uW | this commit, P19 G6; 5af25c1, R9 |
-| IR sum of both levels | 3% a rail | 2.543% (VDD), 2.436% (VSS) on P19 G6, `scripts/ir_sum.py` (`IR SUM PASS`); release 1.1 2.541% and 2.431% | this commit, P19 G6; 5af25c1, R9 |
-| utilization on the scan netlist | tile 58%, top 52% on the L | tile 57.94%, top 51.96% (own measure, `make floorplan-check`, 0 faults at both levels) | this commit, P19 G6; 5af25c1, R9 |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 100% RVT; top 89.50% RVT, 7.71% LVT, 2.79% SLVT on P19 G6's final database (own Vt report, `Vt mix PASS`); release 1.1 90.70%, 8.70%, 0.60% | 701dd78, P19 G6; 5af25c1, R9 |
+| leakage | reported before and after recovery | standard cells at TT: tile 1.765 uW before, 1.740 uW after; top 26.33 uW before (routed) and 24.38 uW on P19 G6's final database (at SS 226.8 and 215.7 uW; the SRAMs add 773.4 uW); release 1.1 21.37 and 13.50 uW | 701dd78, P19 G6; 5af25c1, R9 |
+| IR sum of both levels | 3% a rail | 2.543% (VDD), 2.436% (VSS) on P19 G6, `scripts/ir_sum.py` (`IR SUM PASS`); release 1.1 2.541% and 2.431% | 701dd78, P19 G6; 5af25c1, R9 |
+| utilization on the scan netlist | tile 58%, top 52% on the L | tile 57.94%, top 51.96% (own measure, `make floorplan-check`, 0 faults at both levels) | 701dd78, P19 G6; 5af25c1, R9 |
 | channel between tile rows | at most 10 um | 10.0 um between the rows of each arm (106.64 to 116.64 um and 251.16 to 261.16 um in y), read from the final database by an OpenROAD session | 3aa355a, R4; 962b0e5, P8 |
-| static IR drop per rail | 0.5% tile, 2.5% top, 3% in all | tile 0.098% (VDD), 0.092% (VSS); top 2.445% (VDD), 2.344% (VSS) on P19 G6, fed at the NPU's bumps (estimates: the SRAMs' power is their Liberty's); release 1.1 2.444% and 2.339% | this commit, P19 G6; 5af25c1, R9 |
-| scan chains | 4 a tile, 32 at the top, flushed | tile 4 chains of 362 and 363 flops pass the flush (491 cycles); top 32 chains of 187 or 188 top flops behind a tile chain, stitched by clock group, all pass the flush (678 cycles) | this commit, P19 G6; 5af25c1, R9 |
-| flat timing, both levels | met at SS and FF, both modes | met on P19 G6 (`FLAT TIMING PASS`): func SS setup +11.7 ps, func FF hold +8.0 ps, shift SS hold +18.7 ps, shift FF hold +5.0 ps, all estimates; release 1.1 met (func SS setup +4.3 ps, func FF hold +5.2 ps) | this commit, P19 G6; 5af25c1, R9 |
-| bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 12 of 12 runs, with the withdrawn handshakes and the START at the reset's first edges in `test=axil` and `test=resets`; lines 100%, branches 98.6%; top 30 of 30 and 20 of 20 caught; tile 30 of 30 and 19 of 20, survivor 94 argued equivalent in [runs/mutant_94.rst](runs/mutant_94.rst) | this commit, P19 G6 sign-off; tile 5af25c1, R9 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +2.5 ps and hold +18.7 ps at SS, estimates); release 1.1 the same with top func setup +17.9 ps | this commit, P19 G6; 5af25c1, R9 |
-| hold cells at the top | in the hundreds (clock-tree goal) | **not met**: P19 G6 2,171 (1,778 from the flow's repair, 393 from the ECO lists); release 1.1 1,594 (1,241 and 353), release 1.0 4,813. Trials S4 to S9 in [runs/top_closure_9.rst](runs/top_closure_9.rst) to [runs/top_closure_12.rst](runs/top_closure_12.rst) | this commit, P19 G6; 5af25c1, R9 |
+| static IR drop per rail | 0.5% tile, 2.5% top, 3% in all | tile 0.098% (VDD), 0.092% (VSS); top 2.445% (VDD), 2.344% (VSS) on P19 G6, fed at the NPU's bumps (estimates: the SRAMs' power is their Liberty's); release 1.1 2.444% and 2.339% | 701dd78, P19 G6; 5af25c1, R9 |
+| scan chains | 4 a tile, 32 at the top, flushed | tile 4 chains of 362 and 363 flops pass the flush (491 cycles); top 32 chains of 187 or 188 top flops behind a tile chain, stitched by clock group, all pass the flush (678 cycles) | 701dd78, P19 G6; 5af25c1, R9 |
+| flat timing, both levels | met at SS and FF, both modes | met on P19 G6 (`FLAT TIMING PASS`): func SS setup +11.7 ps, func FF hold +8.0 ps, shift SS hold +18.7 ps, shift FF hold +5.0 ps, all estimates; release 1.1 met (func SS setup +4.3 ps, func FF hold +5.2 ps) | 701dd78, P19 G6; 5af25c1, R9 |
+| bench, coverage, mutants | every run passes, 90% coverage, mutant bars | 12 of 12 runs, with the withdrawn handshakes and the START at the reset's first edges in `test=axil` and `test=resets`; lines 100%, branches 98.6%; top 30 of 30 and 20 of 20 caught; tile 30 of 30 and 19 of 20, survivor 94 argued equivalent in [runs/mutant_94.rst](runs/mutant_94.rst) | 701dd78, P19 G6 sign-off; tile 5af25c1, R9 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +2.5 ps and hold +18.7 ps at SS, estimates); release 1.1 the same with top func setup +17.9 ps | 701dd78, P19 G6; 5af25c1, R9 |
+| hold cells at the top | in the hundreds (clock-tree goal) | **not met**: P19 G6 2,171 (1,778 from the flow's repair, 393 from the ECO lists); release 1.1 1,594 (1,241 and 353), release 1.0 4,813. Trials S4 to S9 in [runs/top_closure_9.rst](runs/top_closure_9.rst) to [runs/top_closure_12.rst](runs/top_closure_12.rst) | 701dd78, P19 G6; 5af25c1, R9 |
 | four-state reset check | no control output unknown after reset | passes (`make reset-check`) | 7a21b66, P19 and CI |
 | release | `make signoff` and `signoff run --release` from a clean checkout with an empty build folder, nothing open | no release build of this commit's RTL yet; **release 1.1**: R9 from an empty build folder, `make signoff` SIGNOFF PASS on both levels (recorded) and `signoff run --release` SIGNOFF PASS on both (29 and 31 checks), hand-off check passed; release 1.0 the same from R5 at 3aa355a, with R4 giving its layout again ([runs/release.rst](runs/release.rst)) | 5af25c1, R9; 3aa355a, R5 |
 
