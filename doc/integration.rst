@@ -8,10 +8,9 @@ to the NPU's shared DMA engine and holds no cell, wire, pin or strap of ours.
 The RTL of this revision mends the configuration reset entry (commit
 7a21b66). Its layout, run P19 after its ECO round G6, is signed off on both
 levels (see the README and `Top closure, thirteenth pass
-<../runs/top_closure_13.rst>`_), but no release build of it has been made
-and its views have not been measured for these notes, so the figures
-below, which name their run, are those of release 1.1 unless they name
-P19.
+<../runs/top_closure_13.rst>`_). The figures below name their run: those
+of the macro that name P19 G6 were measured on that layout, and the others
+are those of release 1.1.
 
 Release 1.1 is the clean build R9 of commit 5af25c1: ``make signoff`` from
 an empty build folder gave SIGNOFF PASS on the tile and then on the macro,
@@ -93,18 +92,18 @@ either fails:
   reports the worst setup and hold slack at SS but does not fail on a
   negative slack.
 
-``make handoff`` wrote every view from the layout of release 1.1 in run R9,
-and ``make handoff-check`` passed on them (HANDOFF CHECK PASS, LEF NOTCH
-PASS), as it had on release 1.0's in R4 and R5. The SDC check's four
-sessions at SS read, in R9:
+``make handoff`` wrote every view from the layout of P19 G6, and ``make
+handoff-check`` passed on them (HANDOFF CHECK PASS, LEF NOTCH PASS), as it
+had on release 1.1's in R9 and release 1.0's in R4 and R5. The SDC check's
+four sessions at SS read, on P19 G6:
 
 =============  =====  =============  ========  =======
 level          mode   unconstrained  setup ps  hold ps
 =============  =====  =============  ========  =======
 jg_tile        func   0              +26.1     +19.9
 jg_tile        shift  0              +8,713.3  +19.9
-jacamar_gemm   func   0              +17.9     +17.2
-jacamar_gemm   shift  0              +3,042.4  +17.2
+jacamar_gemm   func   0              +2.5      +18.7
+jacamar_gemm   shift  0              +3,163.5  +18.7
 =============  =====  =============  ========  =======
 
 The macro's slacks are estimates on the SRAMs' typical view (see Known
@@ -116,10 +115,9 @@ clock gate, and an earlier run of the check (H2, on P11) found 2,048 (tile)
 and 28,385 (top) unconstrained endpoints before the change. The tile's
 shift setup is set by the ``scan_en`` paths into the clock gates. The
 check reports the worst slack at SS and does not judge TT or FF. The
-macro's func setup reads +17.9 ps here and +12.1 ps at sign-off (also an
-estimate). The sign-off's worst path starts at the port ``scan_in[12]``,
-and the difference was not traced path by path. The tile's rows are those
-of R4 and R5, on the same tile.
+macro's func setup reads +2.5 ps here and at sign-off (also an estimate),
+on the ``r_ready`` port budget into the result collector. The tile's rows
+are those of R4, R5 and R9, on the same tile.
 
 Pins and layers
 ---------------
@@ -143,8 +141,9 @@ obstructions a layer (32 in all) and no pin in the notch.
 ``scripts/check_lef_notch.py`` parses the LEF and fails on every pin or
 obstruction shape that overlaps the notch (half the width and half the
 height given by SIZE, from the north-east corner) and on any statement it
-cannot read. It passed on the LEF of release 1.1's layout, R9 (850
-shapes, none in the notch), on release 1.0's (R4, 850 shapes), and before
+cannot read. It passed on the LEF of P19 G6 (850 shapes, none in the
+notch), on release 1.1's (R9, 850 shapes), on release 1.0's (R4, 850
+shapes), and before
 on the LEF of run P8 (run H1), with 0 shapes in the notch against 16
 before the cut.
 
@@ -188,28 +187,31 @@ TT      154.7 / 159.5 / 172.6
 FF      116.8 / 121.0 / 132.3
 ======  ===========================
 
-The macro, the layout of release 1.1 (run R9), with the tile's Liberty views and
+The macro, the layout of P19 G6, with the tile's Liberty views and
 the SRAMs' typical view at every corner, each corner in a session of its
 own (SS and FF from ``make clock-report``, TT from the same script at TT):
 
 =======================  =====  =====================  =====================  =====================
 sinks                    count  SS                     TT                     FF
 =======================  =====  =====================  =====================  =====================
-``clk`` registers        5,847  467.0 / 515.6 / 607.2  352.4 / 387.4 / 471.1  284.8 / 314.4 / 393.2
-``cfg_clk`` registers    156    450.9 / 459.7 / 476.6  329.9 / 337.3 / 348.1  261.8 / 268.5 / 276.5
-tile ``clk`` pins        8      252.3 / 280.8 / 309.5  185.5 / 212.3 / 238.5  148.3 / 173.8 / 198.4
-SRAM ``clk`` pins        6      404.9 / 422.8 / 437.7  299.5 / 313.2 / 332.3  238.0 / 249.8 / 271.3
+``clk`` registers        5,847  416.1 / 506.7 / 585.0  313.7 / 381.7 / 457.0  255.0 / 310.2 / 383.3
+``cfg_clk`` registers    157    468.7 / 478.4 / 498.6  345.1 / 352.8 / 367.4  276.0 / 282.6 / 294.5
+tile ``clk`` pins        8      252.9 / 271.1 / 289.2  185.4 / 204.6 / 223.2  148.5 / 167.3 / 185.7
+SRAM ``clk`` pins        6      405.5 / 419.7 / 449.4  296.0 / 311.1 / 343.5  233.0 / 248.5 / 281.6
 =======================  =====  =====================  =====================  =====================
 
 The register counts are the top's own. A tile pin is balanced to arrive
 early by the tile's own insertion delay (229.2 ps at SS), so that the
-tile's registers line up with the top's. The latest registers (607.2 ps at
-SS) are the collector's, behind the east register tree, whose paths into
-it are timed with that skew. Most of the spread comes from routing: the
-tree is balanced on placement parasitics, and the routed groups' mean
-arrivals lie from 59 ps before to 34 ps after that estimate at SS (see
-`Top closure, eleventh pass <../runs/top_closure_11.rst>`_). The sign-off's port skew and clock checks
-pass on this layout.
+tile's registers line up with the top's. The latest register (585.0 ps at
+SS) is a weight register of the crossbar's third slot. The result
+collector's east register group carries the ECO's clock buffers, which
+clock it later to meet the ``r_ready`` port budget, within the port skew
+limit (49.7 ps from the mean at SS in the sign-off). Most of the spread
+comes from routing: the tree is balanced on placement parasitics, and in
+release 1.1 the routed groups' mean arrivals lay from 59 ps before to
+34 ps after that estimate at SS (see `Top closure, eleventh pass
+<../runs/top_closure_11.rst>`_); P19's were not measured. The sign-off's
+port skew and clock checks pass on this layout.
 
 Resets
 ------
@@ -244,7 +246,8 @@ and the first AXI4-Lite read six, because the slave raises
 ``test=reset_length`` and ``test=resets`` run every reset at exactly 8
 cycles, alone, together and mid-traffic, with releases stepped across the
 ``clk`` and ``cfg_clk`` edges. Both passed in the bench and gate-level
-checks of the macro's sign-off in the release builds (R4, R5 and R9), on the
+checks of the macro's sign-off in the release builds (R4, R5 and R9) and on
+P19 G6, on the
 synthesized and the final netlists.
 
 The first stage of the configuration reset synchronizer also masks the
@@ -268,7 +271,7 @@ flops are ``SDFH`` cells with QN only, so the data inverts at each flop.
 level        chains  length                                           run
 ===========  ======  ===============================================  ===
 ``jg_tile``  4       362, 363, 362 and 363 flops (1,450)              T4
-top          32      tile chain plus 187 top flops (188 in chain 28)  R9 
+top          32      tile chain plus 187 top flops (188 in chain 28)  P19
 ===========  ======  ===============================================  ===
 
 Chain ``i`` of the macro runs from ``scan_in[i]`` through chain ``i mod 4``
@@ -276,10 +279,10 @@ of tile ``i div 4``, then through a band of the top's own flops to
 ``scan_out[i]``. A chain therefore holds 549 or 550 flops, and the macro
 17,585 scan flops. A ``DLLx1`` lock-up latch (``scan_lockup_*``) stands
 wherever a chain passes from the ``cfg_clk`` branch to the ``clk`` branch.
-R9 has 14 of them, on chains 4 to 10, 12 to 15, 19, 30 and 31, as R4 had;
-its top flops are stitched by clock group. The scan flush (``make
-scan-flush``) shifted all 32 chains of R9's final netlist in 678 cycles,
-and the tile's 4 chains in 491.
+P19 has 15 of them, on chains 4 to 10, 12 to 15, 19 and 29 to 31 (R9 had
+14, without chain 29); its top flops are stitched by clock group. The scan
+flush (``make scan-flush``) shifted all 32 chains of P19 G6's final
+netlist in 678 cycles, and the tile's 4 chains in 491.
 
 In shift ``scan_en`` and ``test_mode`` are held at 1, ``clk`` runs at
 10 ns, and ``cfg_clk`` is ``clk`` itself through the open gate. Every
@@ -313,10 +316,10 @@ without cell delays, so glitch power is left out.
 item                                   run    power (mW)
 =====================================  =====  ==========
 ``jg_tile``                            T4     6.671
-macro in all                           R9     113.6
-of which the 8 tiles at 6.671 each     R9     53.4
-of which the 6 SRAMs                   R9     42.2
-of which the top's standard cells      R9     18.0
+macro in all                           P19    113.9
+of which the 8 tiles at 6.671 each     P19    53.4
+of which the 6 SRAMs                   P19    42.2
+of which the top's standard cells      P19    18.3
 =====================================  =====  ==========
 
 The SRAMs count at their Liberty power (18.2 mW) plus the specification's
@@ -328,10 +331,10 @@ The static drop limit of 3% a rail is split into 0.5% inside a tile and 2.5%
 at the top, because the drops add. The analysis runs at 0.70 V.
 
 ====  =====================  =============================  ==============
-rail  tile, T4 (share 0.5%)  top, R9 (share 2.5%)           sum (limit 3%)
+rail  tile, T4 (share 0.5%)  top, P19 G6 (share 2.5%)       sum (limit 3%)
 ====  =====================  =============================  ==============
-VDD   0.098% (0.68 mV)       2.444% (17.1 mV)               2.541%
-VSS   0.092% (0.64 mV)       2.339% (16.4 mV)               2.431%
+VDD   0.098% (0.68 mV)       2.445% (17.1 mV)               2.543%
+VSS   0.092% (0.64 mV)       2.344% (16.4 mV)               2.436%
 ====  =====================  =============================  ==============
 
 The sums are from ``scripts/ir_sum.py`` on the two sign-off reports, which
@@ -343,7 +346,7 @@ Vt mix and leakage
 
 Standard cells of each level by threshold flavour, and their leakage at TT
 and SS, from the own Vt report (``make vt-report``) on the layout of
-release 1.1 (run R9; the tile's is that of R4 and R5): before recovery on
+P19 G6 (the tile's is that of T4, R4, R5 and R9): before recovery on
 the routed database, and after it on the final one. Well taps, end caps, fillers and decaps are not
 counted; the SRAMs add 773.4 uW at both corners. The slack after recovery
 is the sign-off's, and the top's is an estimate on the SRAMs' typical view
@@ -354,8 +357,8 @@ level  database                 RVT     LVT     SLVT   leak. TT    leak. SS    s
 =====  =======================  ======  ======  =====  ==========  ==========  =============  =============
 tile   routed, before recovery  99.97%  0       0.03%  1.765 uW    24.28 uW
 tile   final                    100%    0       0      1.740 uW    24.13 uW    +26.1 ps       +4.9 ps
-top    routed, before recovery  89.57%  7.62%   2.81%  21.37 uW    191.3 uW
-top    final, after the ECO     90.70%  8.70%   0.60%  13.50 uW    144.3 uW    +12.1 ps       +5.2 ps
+top    routed, before recovery  89.01%  7.56%   3.43%  26.37 uW    226.8 uW
+top    final, after the ECO     89.50%  7.71%   2.79%  24.38 uW    215.7 uW    +2.5 ps        +6.7 ps
 =====  =======================  ======  ======  =====  ==========  ==========  =============  =============
 
 The requirement is at most 25% SLVT and at least 35% RVT after recovery,
@@ -613,22 +616,26 @@ as the ECO's own views. ``ECO_CHANGES`` alone serves only ``tile-eco`` and
 Known limits
 ------------
 
-Both levels sign off in the release build R9 (see `Release 1.1
-<../runs/release.rst>`_): the tile with 28 checks passed and the macro with
-30, and the release bars on both. The sign-off's timing figures of the
-macro, which are estimates on the SRAMs' typical view (see the first of the
-other limits below):
+Both levels sign off on P19 G6, the layout of this revision: the tile with
+28 checks passed and the macro with 30. Release 1.1 signed off in the
+release build R9, with the release bars on both levels (see `Release 1.1
+<../runs/release.rst>`_). The sign-off's timing figures of the macro,
+which are estimates on the SRAMs' typical view (see the first of the other
+limits below):
 
-=======================  ==============================================  =========
-item                     release 1.1, sign-off                           limit
-=======================  ==============================================  =========
-setup, func SS           +12.1 ps (``scan_in[12]`` into ``u_tile3``)     0
-hold, FF (both modes)    +5.2 ps (``issue_weight[848]``)                 0
-slew                     met at every mode and corner                    320 ps
-=======================  ==============================================  =========
+=======================  ==============================================  ==============================================  =========
+item                     P19 G6, sign-off                                release 1.1, sign-off                           limit
+=======================  ==============================================  ==============================================  =========
+setup, func SS           +2.5 ps (``r_ready`` into ``r_data[5]``)        +12.1 ps (``scan_in[12]`` into ``u_tile3``)     0
+hold, FF (both modes)    +6.7 ps (scan input of ``r_data[11]``)          +5.2 ps (``issue_weight[848]``)                 0
+port skew, ``clk`` SS    49.7 ps (``beat[150]``)                         under 50 ps (sign-off's ``clocks``)             50 ps
+slew                     met at every mode and corner                    met at every mode and corner                    320 ps
+=======================  ==============================================  ==============================================  =========
 
-Hold at FF has 5.2 ps in hand and setup at SS 12.1 ps, so a change of
-layout needs the closure's ECO lists again (see ECOs above).
+On P19 G6 setup at SS has 2.5 ps in hand, and the port skew of ``clk``
+0.3 ps: the ``r_ready`` port budget and the port skew limit pull the
+result collector's east clock in opposite directions. A change of layout
+needs the closure's ECO lists again (see ECOs above).
 
 Other limits of the delivery:
 

@@ -253,7 +253,7 @@ reset check         PASS
 IR sum              PASS, 2.543% (VDD), 2.436% (VSS)
 ==================  =========================================================
 
-Standard-cell leakage of the top at TT is 26.33 uW on the routed database
+Standard-cell leakage of the top at TT is 26.37 uW on the routed database
 and 24.38 uW on the final one (226.8 and 215.7 uW at SS). The top holds
 2,171 hold cells, as G4 and G5 did (1,778 from the flow and 393 from the
 ECO list); G6 adds only its twelve clock buffers. ``make handoff

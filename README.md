@@ -69,7 +69,7 @@ The routing allowance and skew target settings of
 | activation read to accumulator | at most 12 cycles | 10 cycles, the bench figure `read_to_accumulator_cycles` of `test=directed`, from `r_valid` at t0+13+W | 39dbcac, bench of runs/bench_resets.rst |
 | dense throughput | at least 0.95 of 64 C MACs a cycle | 250.50 MACs a cycle, 0.979 at C = 4 | f2e410c, `test=workload` |
 | Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 100% RVT; top 89.50% RVT, 7.71% LVT, 2.79% SLVT on P19 G6's final database (own Vt report, `Vt mix PASS`); release 1.1 90.70%, 8.70%, 0.60% | 701dd78, P19 G6; 5af25c1, R9 |
-| leakage | reported before and after recovery | standard cells at TT: tile 1.765 uW before, 1.740 uW after; top 26.33 uW before (routed) and 24.38 uW on P19 G6's final database (at SS 226.8 and 215.7 uW; the SRAMs add 773.4 uW); release 1.1 21.37 and 13.50 uW | 701dd78, P19 G6; 5af25c1, R9 |
+| leakage | reported before and after recovery | standard cells at TT: tile 1.765 uW before, 1.740 uW after; top 26.37 uW before (routed) and 24.38 uW on P19 G6's final database (at SS 226.8 and 215.7 uW; the SRAMs add 773.4 uW); release 1.1 21.37 and 13.50 uW | 701dd78, P19 G6; 5af25c1, R9 |
 | IR sum of both levels | 3% a rail | 2.543% (VDD), 2.436% (VSS) on P19 G6, `scripts/ir_sum.py` (`IR SUM PASS`); release 1.1 2.541% and 2.431% | 701dd78, P19 G6; 5af25c1, R9 |
 | utilization on the scan netlist | tile 58%, top 52% on the L | tile 57.94%, top 51.96% (own measure, `make floorplan-check`, 0 faults at both levels) | 701dd78, P19 G6; 5af25c1, R9 |
 | channel between tile rows | at most 10 um | 10.0 um between the rows of each arm (106.64 to 116.64 um and 251.16 to 261.16 um in y), read from the final database by an OpenROAD session | 3aa355a, R4; 962b0e5, P8 |
