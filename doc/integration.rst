@@ -8,9 +8,11 @@ to the NPU's shared DMA engine and holds no cell, wire, pin or strap of ours.
 The RTL of this revision mends the configuration reset entry (commit
 7a21b66). Its layout, run P19 after its ECO round G6, is signed off on both
 levels (see the README and `Top closure, thirteenth pass
-<../runs/top_closure_13.rst>`_). The figures below name their run: those
-of the macro that name P19 G6 were measured on that layout, and the others
-are those of release 1.1.
+<../runs/top_closure_13.rst>`_), and release 1.2 is its clean build R10
+of commit 1061ad1 (see `Releases <../runs/release.rst>`_), which wrote P19
+G6's final DEF, netlist and GDS byte for byte. The figures below name
+their run: those of the macro that name P19 G6 were measured on that
+layout, and the others are those of release 1.1.
 
 Release 1.1 is the clean build R9 of commit 5af25c1: ``make signoff`` from
 an empty build folder gave SIGNOFF PASS on the tile and then on the macro,
@@ -617,9 +619,9 @@ Known limits
 ------------
 
 Both levels sign off on P19 G6, the layout of this revision: the tile with
-28 checks passed and the macro with 30. Release 1.1 signed off in the
-release build R9, with the release bars on both levels (see `Release 1.1
-<../runs/release.rst>`_). The sign-off's timing figures of the macro,
+28 checks passed and the macro with 30, and so they do in its release build
+R10 (release 1.2), with the release bars on both levels. Release 1.1 signed
+off in the release build R9 (see `Releases <../runs/release.rst>`_). The sign-off's timing figures of the macro,
 which are estimates on the SRAMs' typical view (see the first of the other
 limits below):
 

@@ -3,13 +3,179 @@ Releases
 
 Each release is ``make signoff`` and then ``signoff run --release`` on both
 levels, from a clean checkout with an empty build folder, with nothing
-open. Release 1.1 (R9) is the current one; release 1.0 (R4 and R5) follows
-it below.
+open. Release 1.2 (R10) is the current one; release 1.1 (R9) and release
+1.0 (R4 and R5) follow it below.
+
+Release 1.2: the clean build R10
+--------------------------------
+
+Release 1.2 is commit 1061ad1, the RTL of the configuration reset mend
+(7a21b66) with the ECO list of P19's rounds G1 to G6. R10 was a fresh clone
+of ``main`` with ``build/`` an empty folder. Its build started at 19:31:15
+from the clone at a85ddfa with ``make top-recover``; the clone was moved
+to 858d424 at 20:29, while the top's detailed routing ran, and to 1061ad1
+at 20:51, after the recovered database was written and before the ECO.
+The commits between change only the ECO list, its hand-written source,
+the records and the documents, and no stage before
+the ECO reads any of them: every stage's input stamp is a digest of its
+inputs' content, and none changed. From 1061ad1 (the clone moved beside the
+project's other checkouts, with ``build/`` linked to the same folder)::
+
+    make -k -j2 signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/jg_tile.toml --release -j 4 --out build/signoff_release/jg_tile
+    signoff run signoff/jacamar_gemm.toml --release -j 10 --out build/signoff_release/jacamar_gemm
+    make handoff handoff-check
+
+A first ``make signoff`` in the clone's first folder ran the tile's
+sign-off, the ECO and the top's final stage, and was stopped during the
+own checks: in that folder the sign-off's ``lock`` check found nothing to
+compare and read not applicable (the tile 27 passed). The clone was then
+moved and ``make signoff`` run again on the same build folder, which
+rebuilt nothing. Each stage ran on 4 threads, detailed routing
+and the ECO on 8. Other runs shared the machine: P19 G6's own checks,
+hand-off and a CI run of 858d424.
+
+Each output by MD5 (first 12 digits), against P19's build and its round
+G6, which the committed list was written on:
+
+===============================  ============  ============
+output                           P19, G6       R10
+===============================  ============  ============
+tile ``5_place.odb``             23eb41057725  23eb41057725
+tile ``8_route.odb``             cbc112c196e0  cbc112c196e0
+tile ``final.gds``               58eecc7ec498  58eecc7ec498
+tile ``jg_tile_ss.lib``          4dc673c290cf  4dc673c290cf
+top ``1_synth.v``                3b552c83acf6  3b552c83acf6
+top ``5_place.odb``              22d12d34f9a9  22d12d34f9a9
+top ``6_cts.odb``                2a7e609a19d5  2a7e609a19d5
+top ``6_hold.odb``               b6fc50c6bad5  b6fc50c6bad5
+top ``7_groute.odb``             9d97fb6cb7a2  71a5188b95f0
+top ``7_hold.odb``               a23797f44b02  08757426fb9d
+top ``8_route.odb``              0c34c885c552  297f21c1a3a3
+top ``9_recover.odb``            bbefea94175e  3c1dcffd11d4
+top ``final.odb``                e23213b32ed2  2102ed021a24
+top ``final.def``                0f462b9a9e8e  0f462b9a9e8e
+top ``final.v``                  7090b55d6e87  7090b55d6e87
+top ``final.gds``                0ba09c876b64  0ba09c876b64
+===============================  ============  ============
+
+As in R4, R5 and R9, the global-route databases differ. Unlike R9, the
+routed database differs too, in 355 bytes of the same length, and so do
+the recovered and final ones (284 bytes in ``final.odb``); the routed and
+the ECO's SPEF equal P19's but for their date line, the detailed router's
+log equals P19's but for its times, and the final DEF, netlist and GDS are
+G6's byte for byte. What the differing bytes hold was not traced. The ECO
+stage's guard passed on the committed digest (``ECO GUARD PASS``, 197,747
+instances) and applied ``flow/top/eco.changes`` in 1,725 s.
+
+- The tile was final at 19:48 and its SS and FF views written then.
+  ``SIGNOFF PASS jg_tile: 28 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, record``, recorded (``runs/signoff.csv``
+  unchanged), at 21:29. Its release bars, ``-j 4``: ``SIGNOFF PASS
+  jg_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt,
+  levels``, with ``record`` 17 of 17 items, at 21:55.
+- The top's detailed routing took 2,063 s with no violation; the top was
+  final at 21:21.
+- ``SIGNOFF PASS jacamar_gemm: 30 passed; not applicable: frozen,
+  antenna, rebuilt, record``, recorded, at 21:44 (DRC 769 s). The row it
+  wrote in ``runs/signoff.csv`` is P19 G6's to the last digit.
+- The own checks passed: scan flush of both levels (4 chains in 491 cycles
+  and 32 in 678), Vt mix (``Vt mix PASS`` at both levels), clock trees
+  (``Clock tree PASS`` at SS and FF on both levels), flat timing (``FLAT
+  TIMING PASS``), floorplan and scan targets (0 faults at both levels), the
+  reset check (``RESET CHECK PASS``) and the IR sum (``IR SUM PASS``).
+  ``make`` ended with status 0 at 21:44:23.
+- ``make handoff handoff-check`` passed at 22:19 (``HANDOFF CHECK PASS``,
+  ``LEF NOTCH PASS``; the macro's func SDC read setup +2.5 ps and hold
+  +18.7 ps at SS, no unconstrained endpoint).
+- The top's release bars, ``-j 10``, from 21:55 to 22:15: ``SIGNOFF PASS
+  jacamar_gemm: 31 passed; not applicable: frozen, antenna, rebuilt``, with
+  ``record`` 20 of 20 items against the row just written and DRC 3 of 3
+  (1,189 s).
+
+R10 is release 1.2: from a fresh clone and an empty build folder, ``make
+signoff`` gave SIGNOFF PASS on ``jg_tile`` and then on ``jacamar_gemm``,
+both recorded, and ``signoff run --release`` gave SIGNOFF PASS on both
+levels, with ``signoff/pending`` empty and ``signoff lock`` passing. Wall
+time from the empty folder to the last verdict: 2 h 44 min (19:31:15 to
+22:15:11), on a machine shared with P19 G6's checks and a CI run.
+
+Figures of the layout of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the top's sign-off report (``build/signoff/jacamar_gemm/report.json``)
+and the own checks of R10, all timing, power and drop figures estimates on
+the SRAMs' typical view:
+
+==========================  ============================================
+item                        figure
+==========================  ============================================
+setup, SS                   +2.5 ps (func, ``r_ready`` into
+                            ``u_result_collect.r_data[5]``), +4,525.4 ps
+                            (shift)
+setup, TT and FF            +126.9 ps and +189.5 ps (func)
+hold, FF                    +8.3 ps (func), +6.7 ps (shift)
+hold, SS and TT             +18.7 ps and +14.1 ps in both modes
+``clk`` port skew, SS       49.7 ps (50 allowed), 0 of 830 port registers
+                            over
+``clk`` registers, SS       5,847, arrival 416.1 to 585.0 ps, mean 506.7
+``clk`` skew (own report)   168.9 ps (SS), 128.3 ps (FF)
+power, dense workload, TT   113.9 mW (tiles and SRAMs 95.6, top cells 18.3)
+static IR drop at the top   2.445% VDD, 2.344% VSS (sum with the tile
+                            2.543% and 2.436%)
+DRC                         0 markers
+router violations           0
+wire length                 615,525 um, 367,964 vias
+top cells                   32,878 placed, 4,769.6 um2
+hold cells at the top       2,171 (1,778 from the flow, 393 from the ECO)
+Vt mix, final               89.50% RVT, 7.71% LVT, 2.79% SLVT
+==========================  ============================================
+
+Flat timing of both levels (``make flat-timing``, ``FLAT TIMING PASS``):
+
+=====  ====  ========  =======  ===========
+mode   cor.  setup ps  hold ps  window pick
+=====  ====  ========  =======  ===========
+func   SS    +11.7     +18.7    +78.4
+func   FF    +198.7    +8.0     +522.1
+shift  SS    +4,511.7  +18.7    +9,078.4
+shift  FF    +4,698.7  +5.0     +9,522.1
+=====  ====  ========  =======  ===========
+
+The window pick loop is a single-cycle path: the flat timing's
+``func_ss.txt.pick_loop`` times the 16 registers of the loop at SS, worst
+first (excerpt, clock paths cut)::
+
+    pick loop worst 78.4 ps over 16 registers
+    Startpoint: u_window_pick.pending[6]$_DFFE_PP_
+    Endpoint: u_window_pick.pending[14]$_DFFE_PP_
+      Delay    Time   Description
+       1.91  534.20 ^ u_window_pick.pending[6]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     151.53  685.73 v u_window_pick.pending[6]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+     108.81  794.54 v _33867_/Y (AND4x1_ASAP7_75t_R)
+      84.19  878.74 v _33870_/Y (OR4x1_ASAP7_75t_R)
+     103.51  982.24 v _33871_/Y (OA211x2_ASAP7_75t_R)
+     105.45 1087.70 v _33880_/Y (OA211x2_ASAP7_75t_R)
+      43.27 1130.96 v _33892_/Y (AO21x1_ASAP7_75t_R)
+      66.20 1197.17 v _33909_/Y (OA211x2_ASAP7_75t_R)
+      32.06 1229.23 ^ _33910_/Y (NAND3x1_ASAP7_75t_R)
+      45.04 1274.27 ^ _33913_/Y (OA211x2_ASAP7_75t_R)
+      25.50 1299.77 ^ _33914_/Y (AO21x1_ASAP7_75t_R)
+       0.03 1299.80 ^ u_window_pick.pending[14]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+            1299.80   data arrival time
+       1.55 1437.12 ^ u_window_pick.pending[14]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     -30.00 1407.12   clock uncertainty
+       7.66 1414.78   clock reconvergence pessimism
+     -36.59 1378.19   library setup time
+            1378.19   data required time
+              78.39   slack (MET)
+
 
 Release 1.1: the clean build R9
 -------------------------------
 
-Release 1.1 is commit 5af25c1, built as release 1.0 was: a fresh clone of
+Release 1.1 is commit 5af25c1, on the RTL before the configuration reset
+mend, built as release 1.0 was: a fresh clone of
 ``main`` at that commit, ``build/`` linked to an empty folder, and::
 
     make -k -j2 signoff SIGNOFF_FLAGS=--record

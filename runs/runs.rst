@@ -816,3 +816,14 @@ the sign-off figures of a routed level are in its record.
      - 0
      - 4,769.6
      - `Top closure, thirteenth pass <top_closure_13.rst>`_
+   * - R10
+     - 1061ad1
+     - jg_tile and jacamar_gemm from an empty build folder (release 1.2)
+     - tile SIGNOFF PASS (28, recorded, ``runs/signoff.csv`` unchanged) and ``--release`` SIGNOFF PASS (29); the top's final DEF, netlist and GDS P19 G6's byte for byte (its databases differ in a few hundred bytes); top SIGNOFF PASS (30, recorded, the row unchanged) and ``--release`` SIGNOFF PASS (31); own checks and hand-off check pass; 2,171 hold cells
+     - +2.5 (sign-off, SS)
+     - 
+     - +6.7 (sign-off)
+     - 
+     - 0
+     - 4,769.6 (top)
+     - `Releases <release.rst>`_

@@ -257,7 +257,10 @@ Standard-cell leakage of the top at TT is 26.37 uW on the routed database
 and 24.38 uW on the final one (226.8 and 215.7 uW at SS). The top holds
 2,171 hold cells, as G4 and G5 did (1,778 from the flow and 393 from the
 ECO list); G6 adds only its twelve clock buffers. ``make handoff
-handoff-check`` on G6: see the README.
+handoff-check`` passed on G6 (macro func setup +2.5 ps and hold +18.7 ps
+at SS in its SDC check). The clean build R10 (`Releases <release.rst>`_)
+built G6's final DEF, netlist and GDS again byte for byte, and is release
+1.2.
 
 Seen and not done
 -----------------
@@ -267,3 +270,6 @@ Seen and not done
   their cells into that group may be more than it needs.
 - The clock changes are ECO lines, not flow settings: a build of another
   netlist gets its own tree and needs its own closure.
+- G6 leaves 2.5 ps of setup at SS and 0.3 ps of port skew: a later change
+  to the result collector's clock or to the ``r_ready`` paths needs both
+  read again.

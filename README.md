@@ -28,13 +28,17 @@ signed off on it.**
   markers. Setup and port skew are both close to their limits. The own
   checks pass (flat timing, scan flush, Vt mix, clock trees, floorplan,
   reset check, IR sum), and so does `make handoff handoff-check`.
-- No release build of this commit exists yet: P19's tile and top were
-  built from an empty build folder with this commit's RTL and flow (every
-  stage's input stamp matches), and G6's list was applied to its recovered
-  database, but `make signoff` and `signoff
-  run --release` have not been run from a clean checkout of this commit.
+- **Release 1.2 is commit 1061ad1.** From a fresh clone with an empty
+  build folder (run R10), `make signoff` gave SIGNOFF PASS on `jg_tile`
+  (28 checks) and on `jacamar_gemm` (30 checks), both recorded with
+  `runs/signoff.csv` unchanged, the project's own checks passed, `signoff
+  run --release` gave SIGNOFF PASS on both levels (29 and 31 checks), and
+  `make handoff handoff-check` passed ([runs/release.rst](runs/release.rst)).
+  R10 wrote P19 G6's final DEF, netlist and GDS byte for byte. Its clone
+  moved from a85ddfa to 1061ad1 before the ECO, over commits that change no
+  input of the stages before it.
 
-**Release 1.1 is commit 5af25c1**, the last signed-off release, on the RTL
+**Release 1.1 is commit 5af25c1**, the release before, on the RTL
 before the mend. From a clean checkout with an empty build folder (run R9),
 `make signoff` gave SIGNOFF PASS on `jg_tile` (28 checks) and on
 `jacamar_gemm` (30 checks), both recorded, the project's own checks passed,
@@ -51,7 +55,8 @@ The last timing fixes are scripted ECO rounds kept as one list,
 database after checking its digest (`flow/top/eco.database`); see
 [runs/top_closure_7.rst](runs/top_closure_7.rst) for the mechanism. The
 clean builds repeat exactly at the fixed thread counts: R4 and R5 wrote
-P17's databases, R8 and R9 P18's, and P19 wrote T4's tile, byte for byte.
+P17's databases, R8 and R9 P18's, P19 wrote T4's tile, and R10 wrote P19
+G6's final DEF, netlist and GDS, byte for byte.
 The RTL was frozen at commit f2e410c and changed since only by the
 configuration reset mend (see the specification, section Floorplan).
 The routing allowance and skew target settings of
@@ -61,8 +66,8 @@ The routing allowance and skew target settings of
 
 | target | specification | result | commit, run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded (`runs/signoff.csv` unchanged); the tile's GDS and views are T4's byte for byte in R4, R5, R9 and P19 (MD5 in [runs/release.rst](runs/release.rst) and [runs/top_closure_13.rst](runs/top_closure_13.rst)); `--release` SIGNOFF PASS, 29 checks, in R9 | 7a21b66, P19; 5af25c1, R9 (release 1.1); 6d1f275, T4 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded (row in `runs/signoff.csv`), on round G6 of P19, the committed ECO list; earlier rounds G4 (`clocks` failed, port skew 61.4 ps) and G5 (`slack` failed, -9.8 ps) in [runs/top_closure_13.rst](runs/top_closure_13.rst). Release 1.1 (R9): SIGNOFF PASS, 30 checks, recorded, and `--release` SIGNOFF PASS, 31 checks | 701dd78, P19 G6; 5af25c1, R9 (release 1.1) |
+| sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded (`runs/signoff.csv` unchanged); the tile's GDS and views are T4's byte for byte in R4, R5, R9, P19 and R10 (MD5 in [runs/release.rst](runs/release.rst) and [runs/top_closure_13.rst](runs/top_closure_13.rst)); `--release` SIGNOFF PASS, 29 checks, in R10 and R9 | 1061ad1, R10 (release 1.2); 7a21b66, P19; 5af25c1, R9 (release 1.1); 6d1f275, T4 |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded (row in `runs/signoff.csv`), on round G6 of P19, the committed ECO list; earlier rounds G4 (`clocks` failed, port skew 61.4 ps) and G5 (`slack` failed, -9.8 ps) in [runs/top_closure_13.rst](runs/top_closure_13.rst). Release 1.2 (R10, the same layout): SIGNOFF PASS, 30 checks, recorded, and `--release` SIGNOFF PASS, 31 checks; release 1.1 (R9) the same | 1061ad1, R10 (release 1.2); 701dd78, P19 G6; 5af25c1, R9 (release 1.1) |
 | setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top +2.5 ps in func at SS on P19 G6 (`r_ready` into `u_result_collect.r_data[5]`), +126.9 ps at TT, +189.5 ps at FF, from the sign-off's `slack`, estimates on the SRAMs' typical view; release 1.1 +12.1 ps at SS (`scan_in[12]` into `u_tile3`), +119.6 ps at TT, +169.8 ps at FF (sign-off, estimates) | 701dd78, P19 G6; 5af25c1, R9 |
 | hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top +6.7 ps at FF in shift (`r_data[16]` into the scan input of `r_data[11]`), +8.3 ps in func at FF, +18.7 ps at SS (sign-off's `slack`, estimates); release 1.1 +5.2 ps at FF (`bend_weight[720]` into `issue_weight[848]`), +10.6 ps at TT and +17.2 ps at SS in both modes (sign-off, estimates) | 701dd78, P19 G6; 5af25c1, R9 |
 | window pick | one cycle | +78.4 ps (estimate) on P19 G6, a single-cycle path over the loop's 16 registers in the flat timing of the routed levels at SS; release 1.1 +152.0 ps (estimate, excerpt in [runs/release.rst](runs/release.rst)) | 701dd78, P19 G6 flat timing; 5af25c1, R9 |
@@ -80,7 +85,7 @@ The routing allowance and skew target settings of
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make handoff` wrote all of them for the macro and the tile, each Liberty corner (SS, TT, FF) in a session of its own; `make handoff-check` passes (notch clear, no unconstrained endpoint, top func setup +2.5 ps and hold +18.7 ps at SS, estimates); release 1.1 the same with top func setup +17.9 ps | 701dd78, P19 G6; 5af25c1, R9 |
 | hold cells at the top | in the hundreds (clock-tree goal) | **not met**: P19 G6 2,171 (1,778 from the flow's repair, 393 from the ECO lists); release 1.1 1,594 (1,241 and 353), release 1.0 4,813. Trials S4 to S9 in [runs/top_closure_9.rst](runs/top_closure_9.rst) to [runs/top_closure_12.rst](runs/top_closure_12.rst) | 701dd78, P19 G6; 5af25c1, R9 |
 | four-state reset check | no control output unknown after reset | passes (`make reset-check`) | 7a21b66, P19 and CI |
-| release | `make signoff` and `signoff run --release` from a clean checkout with an empty build folder, nothing open | no release build of this commit's RTL yet; **release 1.1**: R9 from an empty build folder, `make signoff` SIGNOFF PASS on both levels (recorded) and `signoff run --release` SIGNOFF PASS on both (29 and 31 checks), hand-off check passed; release 1.0 the same from R5 at 3aa355a, with R4 giving its layout again ([runs/release.rst](runs/release.rst)) | 5af25c1, R9; 3aa355a, R5 |
+| release | `make signoff` and `signoff run --release` from a clean checkout with an empty build folder, nothing open | **release 1.2**: R10 from an empty build folder, `make signoff` SIGNOFF PASS on both levels (recorded) and `signoff run --release` SIGNOFF PASS on both (29 and 31 checks), own checks and hand-off check passed; release 1.1 the same from R9 at 5af25c1 and release 1.0 from R5 at 3aa355a, with R4 giving its layout again ([runs/release.rst](runs/release.rst)) | 1061ad1, R10; 5af25c1, R9; 3aa355a, R5 |
 
 The top's timing figures marked as estimates rest on the SRAMs' only
 Liberty view, which is typical and derated by 10% at every corner, and many
