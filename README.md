@@ -67,7 +67,7 @@ The routing allowance and skew target settings of
 | target | specification | result | commit, run |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, recorded (`runs/signoff.csv` unchanged); the tile's GDS and views are T4's byte for byte in R4, R5, R9, P19 and R10 (MD5 in [runs/release.rst](runs/release.rst) and [runs/top_closure_13.rst](runs/top_closure_13.rst)); `--release` SIGNOFF PASS, 29 checks, in R10 and R9 | 1061ad1, R10 (release 1.2); 7a21b66, P19; 5af25c1, R9 (release 1.1); 6d1f275, T4 |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded (row in `runs/signoff.csv`), on round G6 of P19, the committed ECO list; earlier rounds G4 (`clocks` failed, port skew 61.4 ps) and G5 (`slack` failed, -9.8 ps) in [runs/top_closure_13.rst](runs/top_closure_13.rst). Release 1.2 (R10, the same layout): SIGNOFF PASS, 30 checks, recorded, and `--release` SIGNOFF PASS, 31 checks; release 1.1 (R9) the same | 1061ad1, R10 (release 1.2); 701dd78, P19 G6; 5af25c1, R9 (release 1.1) |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, recorded (row in `runs/signoff.csv`), on round G6 of P19, the committed ECO list (its rounds in [runs/top_closure_13.rst](runs/top_closure_13.rst)). Release 1.2 (R10, the same layout): SIGNOFF PASS, 30 checks, recorded, and `--release` SIGNOFF PASS, 31 checks; release 1.1 (R9) the same | 1061ad1, R10 (release 1.2); 701dd78, P19 G6; 5af25c1, R9 (release 1.1) |
 | setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | tile +26.1 ps; top +2.5 ps in func at SS on P19 G6 (`r_ready` into `u_result_collect.r_data[5]`), +126.9 ps at TT, +189.5 ps at FF, from the sign-off's `slack`, estimates on the SRAMs' typical view; release 1.1 +12.1 ps at SS (`scan_in[12]` into `u_tile3`), +119.6 ps at TT, +169.8 ps at FF (sign-off, estimates) | 701dd78, P19 G6; 5af25c1, R9 |
 | hold at SS and FF, 8 ps | met | tile +4.9 ps (FF); top +6.7 ps at FF in shift (`r_data[16]` into the scan input of `r_data[11]`), +8.3 ps in func at FF, +18.7 ps at SS (sign-off's `slack`, estimates); release 1.1 +5.2 ps at FF (`bend_weight[720]` into `issue_weight[848]`), +10.6 ps at TT and +17.2 ps at SS in both modes (sign-off, estimates) | 701dd78, P19 G6; 5af25c1, R9 |
 | window pick | one cycle | +78.4 ps (estimate) on P19 G6, a single-cycle path over the loop's 16 registers in the flat timing of the routed levels at SS; release 1.1 +152.0 ps (estimate, excerpt in [runs/release.rst](runs/release.rst)) | 701dd78, P19 G6 flat timing; 5af25c1, R9 |
