@@ -647,12 +647,12 @@ Other limits of the delivery:
   paths start or end at an SRAM pin.
 - The hand-off port delays are measured at SS. Port hold at FF must be
   judged with arrivals measured at FF.
-- Flat timing across both levels (``make flat-timing``) on the layout of
-  release 1.1 is met at SS and FF in both modes: func SS setup +4.3 ps,
-  func FF hold +5.2 ps, shift SS hold +17.2 ps, shift FF hold +5.0 ps, all
-  estimates on the SRAMs' typical view. A tile's
-  scan-out into a top flop's SI pin reads 4 to 6 ps worse flat than through
-  the tile's view; the ECO lists give such pins 14 ps of margin.
+- Flat timing across both levels (``make flat-timing``) on P19 G6 is met
+  at SS and FF in both modes: func SS setup +11.7 ps, func FF hold
+  +8.0 ps, shift SS hold +18.7 ps, shift FF hold +5.0 ps, all estimates on
+  the SRAMs' typical view. A tile's scan-out into a top flop's SI pin read
+  4 to 6 ps worse flat than through the tile's view on P14; the ECO lists
+  give such pins 14 ps of margin.
 - The top's flow repeats exactly from one build to the next only at the
   fixed thread counts (4 a stage, 8 for detailed routing and the ECO).
   The committed ``flow/top/eco.changes`` names cells of the recovered
@@ -661,8 +661,9 @@ Other limits of the delivery:
   constraints or the flow before the ECO therefore needs the lists written
   again on the new build (``make top-eco-list``, in rounds) with their
   digest (``make top-eco-digest``).
-- The top is 90.70% RVT and 0.60% SLVT on its final database in release
-  1.1 (the tile 100% RVT), with setup and hold met at sign-off.
-- The top holds 1,594 hold cells; the clock tree is balanced on placement
-  parasitics and routes up to 60 ps a group away from that balance (see
-  Clocks above).
+- The top is 89.50% RVT, 7.71% LVT and 2.79% SLVT on P19 G6's final
+  database (the tile 100% RVT), with setup and hold met at sign-off.
+- The top holds 2,171 hold cells on P19 G6 (1,778 from the flow's repair,
+  393 from the ECO lists), against the clock tree's goal of a few hundred.
+  The tree is balanced on placement parasitics; how far P19's routed
+  groups lie from that balance was not measured (see Clocks above).

@@ -414,12 +414,10 @@ first synthesis and are fixed at RTL freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit f2e410c, the collector's arm registers being
-the last change then. Later RTL changes need a reason from a report, a
-review or a failing test, as the configuration reset mend of commit 7a21b66
-had from the bench. The frozen netlist gives these outlines, measured by
-each level's floorplan stage, and the mend left them and the utilization
-as they were.
+The RTL was frozen at commit f2e410c. It changed after the freeze once, at
+commit 7a21b66 (configuration reset entry), in the top's RTL only. The
+outlines and the utilization below are unchanged by it; each level's
+floorplan stage measures them.
 
 =======  ==========================  ===============  ================  ============
 level    outline (die)               bounding box     core              utilization
